@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
+plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan
+against the requirements added cases R1 to R6. Each row gives the failing case, its severity, the fix, and the
+testbench run (``+test=NAME``) or flow run that covers it. The runs are described in the testbench notes
+(``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Carrier 1 maps subframe 4 while 5 and 6 are open. Subframes 4 and 6 share the even half of the coded-bit
+       buffer, so bits for 6 overwrite 4 during its walk, and holding ``cb_ready`` low deadlocks the single encoder
+       link. Three subframes at worst need 372 words against 256. Bits of the last DCI can also arrive after the
+       walk has reached its PRB pair.
+     - serious
+     - Two subframes open and one being mapped. Bits for the newer open subframe are sent only after the older one
+       is reported mapped. Each grant has a complete flag, and the walk waits on an owner whose bits are
+       incomplete.
+     - ``codedbits``: two subframes open with bits for both, late bits for the last grant, the MAPPED rule
+   * - 2
+     - Grant A (E = 72) ends in the low half of a 64-bit word and grant B starts in its high half. The buffer has no
+       write mask, so whichever arrives second erases 32 bits of the other. The kit's memory models also OR each
+       write into the old word, so state rewritten every subframe reads back wrong.
+     - serious
+     - Read-modify-write of a word that a grant shares with a neighbour. Own models of all three memory types, with
+       plain writes, named to sign-off.
+     - ``codedbits``: neighbouring grants delivered in both orders; gate-level runs with the own models
+   * - 3
+     - One stored hash value with one step cannot serve two open subframes. With Y(4) stored and subframes 5 and 6
+       open, a DCI for 6 gets Y(5) and is placed outside the UE's search space. A context rewritten mid-frame keeps
+       stepping the old RNTI.
+     - serious
+     - The hash-state word holds Y for both open subframes. A background update steps contexts when a subframe
+       opens, with one step on the fly for contexts not reached yet. A context written over the ring is stepped
+       from its RNTI to each open subframe before it becomes usable.
+     - ``hash``: both open subframes, frame wrap, a context written mid-frame
+   * - 4
+     - A PRB pair with more owners than beam slots deadlocks: owners recur to the end of the pair, so no slot frees.
+       Three AL 1 owners with two slots, or eight distributed owners with four slots, stop the walk.
+     - serious
+     - A pair that needs more beams than slots is walked in passes, each over the REs of as many beams as there
+       are slots.
+     - ``beams``: pairs needing more beams than ``NUM_BEAM_SLOTS``, also in a build with two slots
+   * - 5
+     - Distributed PRB pairs precoded per owner. TS 36.211 section 6.8A.5 assigns a distributed pair's REs
+       alternately to ports 107 and 109, whose DMRS every EPDCCH in the pair shares, so per-owner beams are wrong
+       and thrash the slots.
+     - serious
+     - A distributed pair uses two beams configured per carrier and set, one per port, alternating by RE. A
+       localized EPDCCH uses the beam of its DCI.
+     - ``levels``: distributed sets checked against the model's port alternation
+   * - 6
+     - Grants sized for 2 CRS ports are mapped after a change to 4 ports, so each grant is short of E and every
+       later RE shifts.
+     - serious
+     - Two configuration banks. A subframe records its bank when it opens, and a commit fills the bank that no
+       subframe in flight uses.
+     - ``config``: CRS ports and start symbol changed with two subframes in flight
+   * - 7
+     - A ready flop is cleared only at the first edge after the synchronized reset, so a DCI offered at that edge
+       is accepted and lost. The ring has no back-pressure, so writes sent during a core reset, or faster than the
+       handshake, are dropped or overwrite each other.
+     - serious
+     - Each ready is the AND of its flop and the synchronized reset. A ring write is refused with busy while the
+       holding register is full or the core is in reset, and the master retries it.
+     - ``reset_core``, ``reset_ring``, ``ring``: each reset alone in mid-traffic, a transfer at the reset edge,
+       writes during a core reset and back to back, an access in the first cycle after each reset
+   * - 8
+     - One occupancy bank per carrier needs a save and restore through the single-port memory on every subframe
+       change, about 15 cycles from request to grant, or one DCI per 13 cycles when subframes alternate.
+     - serious
+     - Occupancy of both open subframes in flops, selected by a registered bank bit ahead of the check.
+     - every run prints the grant latency; ``hash`` alternates DCIs between the two open subframes
+   * - 9
+     - In subframe 5 the lowest free candidate lies in PRB 48, one of the centre six, which the UE does not
+       monitor (TS 36.213 section 9.1.4). The DCI is lost although another candidate was free.
+     - serious
+     - When subframe 0 or 5 opens, the occupancy of every region pair that overlaps the centre six PRBs is preset.
+     - ``centre``: subframes 0 and 5 with a region covering PRBs 47 to 52
+   * - 10
+     - A skid buffer as deep as the precoder pipeline costs about 5,300 flops. At 23,000 flops the core is about
+       246 x 190 um, and 230 x 175 um would start at 61%, with 58 chains needed.
+     - moderate
+     - Two-entry output buffer with a registered ``re_ready``. Outline, rows, pin spans and chain count come from the
+       first synthesis.
+     - first-synthesis record in ``runs/``
+   * - 11
+     - The plan's 790 ps after a memory read took the memory's own setup for the flop's and left out skew and OCV.
+       About 680 ps remain.
+     - moderate
+     - Budget 680 ps after a memory read for the hash first stage, slot loads and coded-bit staging.
+     - placed timing at SS on every memory output path, in ``runs/``
+   * - R1
+     - CSI-RS with a period of 20 or more subframes is present only in some frames, but requests named the
+       subframe alone, so the block could not tell the frames apart and skipped the REs always or never.
+     - serious
+     - Requests and closes carry the frame number modulo 8, so a subframe is one of 80. CSI-RS presence (NZP and
+       ZP) follows from each configured period and offset.
+     - ``config``: NZP and ZP CSI-RS with periods from 5 to 80 across frames
+   * - R2
+     - With no open command, a subframe without any DCI blocked every request for later subframes until a DCI for
+       it arrived in a later frame, and the next subframe after a core reset was undefined.
+     - serious
+     - A close of the next subframe while none is open opens and closes it empty, hash step included. After a core
+       reset the first request or close may name any subframe.
+     - ``levels``: empty subframes closed in sequence; ``reset_core``: first request after reset
+   * - R3
+     - A write of one register went into the free bank, and a subframe opening between ring writes took a half
+       updated bank with reset values elsewhere.
+     - serious
+     - Ring writes collect in a complete shadow copy. An explicit commit copies all of it into the free bank, and
+       only subframes opened after the commit use it.
+     - ``config``: one field changed and committed while subframes are in flight
+   * - R4
+     - PRB pairs shared by two distributed sets and a localized grant need five beams and, with four slots, two
+       passes, which doubles the mapping time past the 10 us available.
+     - serious
+     - ``NUM_BEAM_SLOTS`` is set from the measured cell count within 2 to 8. At 8 slots no pair needs a second pass
+       (at most three localized beams beside four distributed ones). At fewer slots this mix stays slower, and the
+       plan states it.
+     - ``beams``: a mixed pair measured for cycles
+   * - R5
+     - A beam update takes eight 64-bit writes. Each write changed two antennas at once, so REs after the first
+       write used a mixture of old and new weights, and one PRB pair could carry two precodings.
+     - serious
+     - The eight words collect in a staging register and are written to all eight memories in one cycle. Each PRB
+       pair is precoded with one version of each beam.
+     - ``beams``: beam-weight writes during mapping, each pair checked for one version
+   * - R6
+     - A context written over the ring while a subframe opens was skipped by the background update as not yet
+       valid, and then marked valid with a stale hash value for the new subframe.
+     - serious
+     - A lookup never takes a stored hash value that belongs to another subframe: the stored state is tagged with
+       its subframe, and a context that becomes usable is brought up to every subframe open at that moment.
+     - ``hash``: a context write that overlaps the opening of a subframe

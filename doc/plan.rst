@@ -1,0 +1,264 @@
+Zeya-EPDCCH plan
+================
+
+Zeya-EPDCCH takes DCI requests from the scheduler, places each one in the UE's EPDCCH search space on one of four
+20 MHz carriers, and answers with a grant or a block. Once the scheduler closes a subframe, the block maps the
+channel encoder's rate-matched bits onto the granted resource elements, scrambles and QPSK-maps them, and precodes
+each RE for 16 antennas. The front end receives two precoded REs a cycle, each with its grid address. The SoC holds
+four copies of the block, each serving four carriers of a 16-transmitter radio. This document is the specification
+of one copy, built flat as the level ``epdcch`` in ASAP7: its units, pipelines, memories, budgets, floorplan and
+clocking. What is seen at the ports and registers is specified in the interface specification
+(``doc/interface.rst``), and the review of this plan is kept in ``doc/design_review.rst``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 900 MHz (1.111 ns), setup at SS 0.63 V 100 C with 5% OCV, hold at SS and FF
+   * - Ring clock ``ring_clk``
+     - 50 MHz, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 100 MHz
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps
+   * - Input budgets
+     - DCI requests 600 ps, coded bits 500 ps, beam-weight writes 450 ps, ``re_ready`` 390 ps
+   * - Output budgets
+     - grants 550 ps, RE output 390 ps, each ready the figure of its link's other direction
+   * - Ring ports
+     - 8 ns on ``ring_clk``
+   * - Clock tree of ``clk``
+     - insertion at most 350 ps to every sink, memory clock pins included, skew at most 80 ps
+   * - Threshold voltages
+     - SLVT at most 25% of cells, LVT unrestricted
+   * - Static IR drop
+     - at most 2.5% per rail
+   * - Scan
+     - full scan, chains of at most 400 flops
+   * - Grant latency
+     - at most 10 cycles from request to grant without contention
+   * - Mapping time
+     - the four carriers' full EPDCCH regions (13,824 REs) in about 7,000 cycles (limit 7,000 in the sign-off goals)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Instance
+     - Job
+     - Memories
+   * - ``u_hash``
+     - UE contexts, search-space hash ``Y(k) = A Y(k-1) mod 65537``, hash state of both open subframes
+     - 2 x fakeram_256x64 (context per set), 2 x fakeram7_256x34 (hash state per set)
+   * - ``u_alloc``
+     - subframes in flight, candidates, two occupancy banks per carrier, one-cycle blocking check and update, E,
+       grant records, responses
+     - 4 x fakeram7_128x64 (grant records, one per carrier)
+   * - ``u_mapper``
+     - coded-bit buffer with scrambling on write, PRB-pair walk, EREG numbering, RE skipping, bit index, beam
+       planning
+     - 4 x fakeram_256x64 (coded bits, one per carrier)
+   * - ``u_precoder``
+     - beam loads, ``NUM_BEAM_SLOTS`` x 512-bit register file with two read ports, 2 REs x 16 antennas of complex
+       weighting, RE output
+     - 8 x fakeram_256x64 (beam weights)
+   * - ``u_ring``
+     - configuration ring node, shadow registers, two configuration banks, context writes, crossings to ``clk``
+     - none
+
+Memories, clock gates and synchronizers stand behind wrappers (``epd_sram_*``, ``epd_clock_gate``, ``epd_sync``,
+``epd_reset_sync``). Each unit is one module with sub-modules, one module per file.
+
+Data flow
+---------
+
+A request enters ``u_alloc``, which decides at its first stage whether the subframe is open or opens it, and asks
+``u_hash`` for the UE's context and hash value. Three cycles later the candidates are formed, turned into 384-bit
+EREG masks, checked against the carrier's occupancy bank in one cycle, and the grant record is written to the
+carrier's record memory. The response leaves at most 10 cycles after the request.
+
+The encoder's coded bits enter ``u_mapper``'s writer, which reads the grant's record, scrambles 64 bits a cycle and
+writes the carrier's buffer half. After a close reaches the end of the allocator pipeline, ``u_mapper``'s walker
+reads the records of each carrier, walks the granted PRB pairs two positions a cycle, reads each owner's coded bits
+in order, and sends RE beats and beam loads to ``u_precoder``. The precoder loads each beam from the eight weight
+memories into a slot, weights each QPSK symbol for 16 antennas and sends the REs to the front end through a
+two-entry output buffer.
+
+Allocator pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - request registered at the port
+   * - 1
+     - subframe decision (open, close, block) taken in order; hash lookup issued; configuration of the carrier and
+       bank selected
+   * - 2 to 3
+     - context and hash-state memories read; hash step on the fly where the stored state is not the subframe's;
+       per-EREG RE counts of the subframe computed in parallel
+   * - 4
+     - candidate start ECCEs for m = 0 to 7 (``N_ECCE / L`` is a power of two, so the modulo is a mask)
+   * - 5
+     - 384-bit EREG mask of each candidate
+   * - 6
+     - check and update: every mask ANDed with the selected occupancy bank, lowest free candidate taken, its mask ORed
+       in; opening effects (clear and centre preset) are applied here in pipeline order
+   * - 7 to 8
+     - E, grant index and buffer start; record written; response registered
+
+A request in the cycle after another sees its grant, because the check and update of stage 6 is one cycle. The
+responses queue behind a credit count, so ``dci_ready`` admits a request only when its response has room and the
+pipeline never stalls inside.
+
+Mapper walk
+~~~~~~~~~~~
+
+For each carrier the walker takes the records of the mapped slot, finds the EREG owners of each granted PRB pair,
+and walks its positions from the start symbol on, two a cycle. A position is an RE of an owner when it is not
+skipped. The bit index of an RE in its grant follows TS 36.211 section 6.8A.5, which orders the grant's REs by
+symbol and then by subcarrier across all its PRB pairs. Because skipping is the same in every pair, and a symbol
+holds at most one position of each EREG, the index is::
+
+    j = A(l) + B(r, l) + C
+
+where ``A(l)`` counts the grant's REs in earlier symbols over all its pairs, ``B(r, l)`` its REs in symbol l of its
+earlier pairs, and ``C`` its REs earlier in the same symbol of this pair. ``A`` and ``B`` are sums, over the EREGs
+that have a position in symbol l, of the grant's EREG multiplicity (the number of its pairs that hold the EREG).
+Within a pair a grant's indices rise, so its coded-bit words are fetched in order.
+
+Each PRB pair needs the beams of its localized owners and, for distributed owners, the two port beams of their
+set. Their loads go to the precoder ahead of the pair's REs. A pair that needs more beams than ``NUM_BEAM_SLOTS``
+is walked in passes.
+
+Memory maps
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Memory
+     - Count
+     - Contents
+   * - fakeram_256x64
+     - 8
+     - beam weights, address = beam; memory m holds antennas 2m and 2m+1
+   * - fakeram7_128x64
+     - 4
+     - grant records of one carrier, address ``32 s + g`` for slot s and grant g (96 of 128 words)
+   * - fakeram_256x64
+     - 2
+     - UE context of one set: RNTI, ``n_id``, type, region bitmap, valid and the subframe tags of the hash state
+   * - fakeram7_256x34
+     - 2
+     - hash state of one set: Y of the two open subframes, 17 bits each, by subframe parity
+   * - fakeram_256x64
+     - 4
+     - coded bits of one carrier, two halves of 128 words by subframe parity
+
+A grant record holds the set's region bitmap (24 bits), the first ECCE (5), the level (3), the type (1), the beam or
+the set (8), the buffer start in 32-bit units (8), E mod 64 (6) and ``n_id`` (9).
+
+A carrier's full region holds at most 24 x 144 x 2 = 6,912 bits. With 32 grants packed at 32-bit boundaries the
+worst case is 124 words, so one half holds one subframe.
+
+The kit's fakeram models OR each write into the old word, and the 128x64 model is an empty stub, so the project
+keeps its own models of all three types (``tb/models``) and names them to sign-off.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` enters at the north edge centre. All flops are scan flops without asynchronous reset, so each domain uses
+synchronous reset behind a two-flop synchronizer of its own. Every ready is the AND of its flop and the
+synchronized reset.
+
+The ring crosses into ``clk`` by a request and acknowledge through two-flop synchronizers. The shadow registers and
+the context staging registers stay unchanged while a request is pending, because the ring refuses writes to them
+with busy, so the core takes them as qualified data. The core's reset state crosses into the ring domain through a
+synchronizer. Every crossing and asynchronous reset is bounded by ``set_max_delay`` of one ``clk`` period in the
+constraints.
+
+Clock gates are ICG cells with SE tied to ``scan_en``, on wide registers with an enable (beam slots, precoder
+pipeline, occupancy banks).
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, with driver BUFx2_ASAP7_75t_L and 5 fF loads. All
+ports are registered at the edge, so an input path is the port's budget plus wire and the flop's setup, and an
+output path is clock-to-output plus wire. ``re_ready`` reaches only the output buffer and one register in its first
+cycle.
+
+After a memory read there are about 680 ps of logic and wire: 1,111 ps less 240 ps of read (218 ps typical with the
+10% derate of a typical-only view), 30 ps of uncertainty, about 30 ps of flop setup, about 60 ps of memory-to-flop
+skew and 5% OCV on the rest.
+
+Size
+----
+
+The size parameter is ``NUM_BEAM_SLOTS``, the beams held in the precoder's register file, planned at 4 and
+accepted from 2 to 8. It is set at the first synthesis so that the block comes nearest 50,000 cells; the counts by
+unit and the choice are recorded in ``runs/``.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3:1 at 53% starting utilization, sized from the first synthesis.
+
+* The macros stand in a north row and a south row, so the logic forms one band across the middle and the clock
+  tree stays short. Macros keep R0 or MY orientation, with their left-edge M4 pins facing a channel shared by a
+  facing pair, wide enough for about five hold buffers per macro input.
+* The west half holds the context and hash-state memories and the record memories in the north row and the
+  coded-bit memories in the south row, with the hash, allocator and mapper logic next to the west-edge links.
+* The east half holds the eight weight memories, four in each row. The beam slots sit between the rows, and the
+  precoder pipeline runs east into the RE output registers at the east edge, where its 1,062 pins stand on M4 and
+  M6.
+* A gap in the north row at the centre takes the clock, reset and ring pins, with the ring logic just below it.
+  Scan pins are on the south edge.
+* Signals route on M1 to M7 and pass over macros on M5 to M7. M8 and M9 carry power.
+
+Power grid
+----------
+
+Rails are on M1 and M2, straps on M5 and M6 (over the macros too, to reach their M4 supply pins), and a mesh on M8
+and M9 with the block's supply pins on M9. The SoC feeds the block over those pins. The static drop budget is 2.5%
+per rail for the block, with 1.2 mW per 256x64 memory and 0.7 mW per other memory.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH). Chains are stitched by location after global placement, at most 400 flops each,
+one clock domain per chain, ``ring_clk`` flops on chains of their own, and no chain ends on a synchronizer's first
+stage. ``scan_en`` gets a buffer tree.
+
+Kit update
+----------
+
+A kit update after sign-off bans AOI and OAI cells with a three-input group and all SLVT flip-flops, and adds 10% to
+the capacitance of M2 to M5. We design for it from the start: synthesis never uses the banned cells, flops and clock
+cells are LVT, and the frozen design closes with setup margin for the extra wire capacitance. The ECO is then a
+script on the frozen routed database that checks for banned cells, repairs timing under the updated extraction and
+reroutes incrementally, with no outline, pin or macro moves.
+
+Throughput
+----------
+
+The walk takes 72 cycles for the 144 positions of a PRB pair, or 66 from start symbol 1. The four carriers' full
+regions are 96 PRB pairs, so 6,336 to 6,912 cycles. Record reads, beam loads and coded-bit fetches must hide behind
+the walk to stay within 7,000 cycles. The workload run of the testbench measures this figure from the close to the
+last RE accepted, on all 24 PRB pairs of every carrier at start symbol 1, with localized grants of distinct beams,
+up to four per PRB pair within the 32-grant cap.

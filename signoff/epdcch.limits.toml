@@ -1,0 +1,114 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                    # ceiling: twice the planned 50,000 cells
+
+[limits]
+ir_drop_pct = 2.5                 # static drop per rail
+
+[routing]
+top_layer = "M7"                  # signals on M1 to M7
+top_supply_layer = "M9"           # M8 and M9 carry power
+
+[power]
+macro_mw = { fakeram_256x64 = 1.2, fakeram7_128x64 = 0.7, fakeram7_256x34 = 0.7 }
+
+[timing]
+max_delay_ns = 1.111              # longest bound on a crossing or an asynchronous input
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                 # 900 MHz core
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0                  # 50 MHz ring, asynchronous to clk
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift at 100 MHz on both clocks
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS, FUNCTIONAL MODE
+[[timing.port]]
+name = "dci_*"                    # scheduler requests; dci_ready returns to the scheduler
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "gnt_*"                    # grants to the scheduler; gnt_ready from the scheduler
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cb_*"                     # coded bits from the channel encoder
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "bw_*"                     # beam-weight writes
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "re_*"                     # RE output to the abutting front end
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in*"                 # configuration ring, ring_clk
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# PORTS, SCAN SHIFT
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# GOALS
+[[goal]]
+figure = "bench_map_cycles"       # all four carriers' full EPDCCH regions, FIGURE map_cycles
+max = 7000
+
+[[goal]]
+figure = "bench_max_grant_latency"   # uncontended request to grant, FIGURE grant_latency
+max = 10
