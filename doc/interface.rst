@@ -234,7 +234,7 @@ Per carrier, the configuration holds:
      - physical cell identity, gives the CRS shift ``v_shift = cell_id mod 6``
    * - ``crs_ports``
      - code 0, 1, 2
-     - 1, 2 or 4 CRS antenna ports
+     - 1, 2 or 4 CRS antenna ports (code 3 counts as 4)
    * - ``start_symbol``
      - 0 to 7
      - EPDCCH start symbol; symbols below it form the legacy control region (1 to 4 in practice)
@@ -244,7 +244,7 @@ Per carrier, the configuration holds:
        ``base_prb + r``
    * - ``nzp_enable``, ``nzp_ports``, ``nzp_config``, ``nzp_isub``
      - 1, code 0 to 2, 0 to 19, 0 to 154
-     - non-zero-power CSI-RS: 1 or 2 ports (code 0), 4 ports (1) or 8 ports (2), configuration, subframe
+     - non-zero-power CSI-RS: 1 or 2 ports (code 0), 4 ports (1) or 8 ports (2 and 3), configuration, subframe
        configuration I_CSI-RS
    * - ``zp_bitmap``, ``zp_isub``
      - 10 bits, 0 to 154
@@ -283,9 +283,11 @@ grant's handle.
   closes it at once, with no grants. Any other close is blocked with reason CLOSE_ORDER.
 * A close takes effect only once the previous closed subframe has been reported mapped. Until then the close, and
   every transfer after it, waits, so ``dci_ready`` stays low.
-* When the mapped subframe's last RE has been accepted on ``re_*``, a response of kind MAPPED names it, and its
-  slot is free again.
+* When the mapped subframe's last RE has been accepted on ``re_*``, a response of kind MAPPED names it. Once that
+  response has been transferred, the subframe has been reported mapped and its slot is free again.
 * After a core reset, the first request or close may name any subframe.
+* A subframe number of 10 to 15 is never open: a request for it is blocked with reason SUBFRAME and a close with
+  reason CLOSE_ORDER.
 
 Requests and closes are answered in the order in which they were accepted. MAPPED responses are inserted between
 them when their mapping ends.
@@ -301,7 +303,8 @@ set 0 and ``A = 39829`` for set 1. Candidate m (m = 0 to M-1) starts at ECCE::
 
     f(m) = L * ((Y(k) + floor(m * N_ECCE / (L * M))) mod (N_ECCE / L))
 
-and holds ECCEs ``f(m)`` to ``f(m) + L - 1``. If ``L > N_ECCE`` or M is 0, there is no candidate. No carrier
+and holds ECCEs ``f(m)`` to ``f(m) + L - 1``. If ``L > N_ECCE`` or M is 0, there is no candidate. A level code of
+5 to 7 has no candidate either, and is echoed in the response. No carrier
 indicator is used (b = 0).
 
 ECCE n consists of four EREGs (TS 36.211 section 6.8A.1), j = 0 to 3:
@@ -433,7 +436,7 @@ are ``l = l0`` and ``l = l0 + 1`` in the subcarriers ``k0`` (1 or 2 ports), ``k0
      - 2, 5, 1
 
 Configurations 0 to 7 serve 8 ports and 0 to 9 serve 4 ports. A configuration outside these ranges for its port
-count is used as written, with the subcarriers that fall inside the PRB.
+count is used as written, with the subcarriers that fall inside the PRB. Configurations 20 to 31 mark no RE.
 
 The REs of PBCH and the synchronization signals need no rule of their own: their pairs carry no grant in subframes
 0 and 5.

@@ -150,7 +150,7 @@ package epd_pkg;
     if (ports_code != 2'd0) begin
       carrier_hit = carrier_hit || ({1'b0, k} + 5'd6 == k0);
     end
-    if (ports_code == 2'd2) begin
+    if (ports_code[1]) begin
       carrier_hit = carrier_hit || ({1'b0, k} + 5'd1 == k0) || ({1'b0, k} + 5'd7 == k0);
     end
     csi_hit = symbol_hit && carrier_hit;
