@@ -266,8 +266,8 @@ pairs are the set bits in increasing order, and set PRB index i names the i-th o
 
 A context is written over the ring (``CTX_A``, ``CTX_B``, then ``CTX_GO``). ``STATUS.ctx_pending`` is set from the
 write of ``CTX_GO`` until the context is in use with its new values. A request accepted after the pending bit has
-cleared sees the new context. A request for that UE and set accepted while it is set sees either the old context or
-a block with reason CONTEXT.
+cleared sees the new context. A request for that UE and set accepted while it is set sees the old context, the new
+one, or a block with reason CONTEXT.
 
 Subframes in flight
 -------------------

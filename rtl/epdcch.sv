@@ -203,8 +203,6 @@ module epdcch #(
     .scan_en      (scan_en),
     .sf_open      (sf_open),
     .sf_open_t    (sf_open_t),
-    .slot_state   (slot_state),
-    .slot_t       (slot_t),
     .hash_ready   (hash_ready),
     .lookup_valid (lookup_valid),
     .lookup_ue    (lookup_ue),
