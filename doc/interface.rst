@@ -449,7 +449,8 @@ grant are sent in order and back to back, the last one with ``cb_last`` set. Bit
 ignored. Grants may be delivered in any order, also after their subframe has been closed.
 
 The buffer keeps two halves per carrier, by the parity of t. A beat for a subframe of the same parity as the
-subframe being mapped waits (``cb_ready`` low) until that subframe has been reported mapped. The encoder therefore
+subframe being mapped is taken but held until that subframe has been reported mapped, and ``cb_ready`` stays low
+meanwhile. The encoder therefore
 sends bits for the newer open subframe only after the MAPPED response of the older one. A beat whose handle names no
 grant in flight is accepted and dropped.
 
@@ -638,7 +639,7 @@ Where requests meet
    * - Two grants sharing a 64-bit word of the coded-bit buffer
      - Both grants' bits are kept, in either order of delivery.
    * - Coded bits for the open subframe that shares its buffer half with the subframe being mapped
-     - The beat waits until the MAPPED response.
+     - The beat is held, and the link stalls, until the MAPPED response.
    * - A commit while subframes are in flight
      - Subframes in flight keep their bank. The commit waits for the bank that is not in force to be free.
    * - A request and a close in consecutive cycles
