@@ -281,8 +281,9 @@ grant's handle.
   SUBFRAME.
 * A **close** for the oldest open subframe closes it. A close for the next subframe while none is open opens and
   closes it at once, with no grants. Any other close is blocked with reason CLOSE_ORDER.
-* A close takes effect only once the previous closed subframe has been reported mapped. Until then the close, and
-  every transfer after it, waits, so ``dci_ready`` stays low.
+* A close takes effect only once the previous closed subframe has been reported mapped. A close that comes earlier
+  is taken and held, and ``dci_ready`` stays low until it takes effect, so nothing after it is taken either. The
+  close is answered in order as usual: a blocked close at once, an allowed one by its MAPPED response.
 * When the mapped subframe's last RE has been accepted on ``re_*``, a response of kind MAPPED names it. Once that
   response has been transferred, the subframe has been reported mapped and its slot is free again.
 * After a core reset, the first request or close may name any subframe.

@@ -183,8 +183,19 @@ module epd_alloc
   // MAPPED RESPONSE
   // It waits for a cycle in which the last stage sends nothing, so that it never delays a grant.
   // dci_ready drops for one cycle at map_done, and that gap reaches the last stage within eight
-  // cycles. The slot is free once the response is in the queue.
+  // cycles. The slot is free only once the response has been taken on gnt_*, as the scheduler
+  // may not close again before it has seen the report.
+  logic mapped_sent;
+
   assign push_mapped = mapped_pending && !push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mapped_sent <= 1'b0;
+    end else begin
+      mapped_sent <= gnt_valid && gnt_ready && (gnt_kind == KIND_MAPPED);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +240,7 @@ module epd_alloc
     .end_slot        (travel[LAST].slot),
     .end_frame       (travel[LAST].frame),
     .end_subframe    (travel[LAST].subframe),
-    .mapped          (push_mapped),
+    .mapped          (mapped_sent),
     .map_start       (map_start),
     .map_slot        (map_slot),
     .mapped_frame    (mapped_frame),

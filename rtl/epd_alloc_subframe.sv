@@ -28,7 +28,7 @@ module epd_alloc_subframe
   input  logic [3:0]  end_subframe,
 
   // MAPPER
-  input  logic        mapped,         // MAPPED response goes into the queue, the slot is free
+  input  logic        mapped,         // MAPPED response taken on gnt_*, the slot is free
   output logic        map_start,
   output logic [1:0]  map_slot,
   output logic [2:0]  mapped_frame,
