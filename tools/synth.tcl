@@ -1,0 +1,59 @@
+lassign $argv top file_list sdc_file out_dir
+file mkdir $out_dir
+
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source flow/dont_use.tcl
+set_thread_count 4
+
+# LIBRARIES
+# The first library sets the time unit (ps). Flops and clock gates come in LVT only, logic in LVT and SLVT.
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
+    read_liberty $lib_dir/$macro.lib
+}
+set_dont_use -quiet $dont_use_cells
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
+    read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# SOURCES
+set sources {}
+foreach line [split [string trim [read [set channel [open $file_list]]]] \n] {
+    lappend sources $line
+}
+close $channel
+read_rtl -top $top {*}$sources
+
+# SETTINGS
+# Registers pair by name with the RTL for the equivalence and sign-off checks, and each keeps its polarity.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+# SLVT leaks about ten times as much as LVT, so it is priced to stay well under a quarter of the cells.
+set_layout_estimate -figures {leak_price 0.3}
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# BUILD
+synthesize -effort medium -stages $out_dir/stages
+report_results > $out_dir/synth_results.txt
+report_cell_usage > $out_dir/synth_cells.txt
+report_estimate > $out_dir/synth_estimate.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+write_register_record $out_dir/synth_registers.tsv
+write_netlist $out_dir/synth.v
+# The hints (register relations and the stages) guide the equivalence check of this netlist.
+write_hints $out_dir/hints
