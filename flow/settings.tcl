@@ -1,0 +1,40 @@
+# PATHS
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build_dir build/epdcch
+if {[info exists env(BUILD_DIR)]} {
+    set build_dir $env(BUILD_DIR)
+}
+set design_top epdcch
+set sdc_file constraints/func.sdc
+set_thread_count 4
+
+# KIT VIEWS
+# Setup is judged at SS. Flops and clock cells are LVT, logic LVT and SLVT.
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x34}
+set liberty_files {}
+foreach vt {LVT SLVT} {
+    lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend liberty_files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend liberty_files $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend liberty_files $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach macro $macro_masters {
+    lappend liberty_files $lib_dir/$macro.lib
+}
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
+                   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach macro $macro_masters {
+    lappend lef_files $platform/lef/$macro.lef
+}
+
+source flow/dont_use.tcl
+
+# ROUTING LAYERS
+# Signals use M1 to M7, and M8 and M9 carry the supply mesh alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set tap_cell TAPCELL_ASAP7_75t_L
