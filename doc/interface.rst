@@ -518,7 +518,8 @@ new weights throughout. A subframe being mapped during the commit may use the ol
 Configuration ring
 ------------------
 
-The ring is a daisy chain of nodes on ``ring_clk``. A node registers each frame and passes it on one cycle later. A
+The ring is a daisy chain of nodes on ``ring_clk``. A node registers each frame at its input and passes it on from
+its output register, two cycles after it arrived. A
 node executes a frame that arrives with ``valid`` set, ``hop`` at 0 and neither ``done`` nor ``busy`` set. It
 forwards every frame with ``hop`` decreased by one, modulo 4, so the frame reaches the ring master after four nodes.
 

@@ -104,7 +104,7 @@ module epd_mapper_walk_symbol (
     if (nzp_code != 2'd0) begin
       nzp_carrier = nzp_carrier || ({1'b0, k} + 5'd6 == k0);
     end
-    if (nzp_code == 2'd2) begin
+    if (nzp_code[1]) begin
       nzp_carrier = nzp_carrier || ({1'b0, k} + 5'd1 == k0) || ({1'b0, k} + 5'd7 == k0);
     end
     zp_hit = 1'b0;

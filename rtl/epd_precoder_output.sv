@@ -91,7 +91,8 @@ module epd_precoder_output (
     .q       (head)
   );
 
-  assign re_valid = head_beat;
+  // The synchronized reset gates the valid at once; the head register itself clears an edge later.
+  assign re_valid = head_beat && !rst;
   assign done = head_end;
   assign re_mask = head[1059:1058];
   assign re_addr1 = head[1057:1041];
