@@ -1,0 +1,46 @@
+# CORNERS
+# Setup is judged at SS, hold at SS and FF. The SRAM views are typical only and serve both corners.
+set slow_libs $liberty_files
+set fast_libs [lmap file $liberty_files { string map {_SS_ _FF_} $file }]
+set read_libs {}
+foreach file [concat $slow_libs $fast_libs] {
+    if {$file ni $read_libs} {
+        read_liberty $file
+        lappend read_libs $file
+    }
+}
+
+# MODES
+# Both modes are timed together, so that hold repair also covers the scan shift paths.
+set shift_sdc constraints/shift.sdc
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+# SRAM HOLD MARGIN
+# The SRAM views are typical only, and their clock pins hang off the register tree's leaves, so
+# their inputs keep 20 ps of hold in hand beyond the 8 ps uncertainty of every other end.
+set sram_hold_uncertainty 28
+set sram_clock_iterms {}
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
+        if {[llength $lib_pin] && [get_property [lindex $lib_pin 0] is_register_clock]} {
+            lappend sram_clock_iterms $iterm
+            lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+}
