@@ -8,11 +8,16 @@ TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan check-floorplan-bad equiv clean-flow FORCE
+.PHONY: ci synth floorplan place ci-flow check-flow check-floorplan check-floorplan-bad equiv clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # TARGETS
+# The test command: model self-test, sign-off of lock, design and bench, the flow through global
+# placement with its checks and equivalence, and sign-off's early check of the placed design.
+ci:
+	scripts/ci.sh
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb

@@ -124,10 +124,10 @@ testbench run (``+test=NAME``) or flow run that covers it. The runs are describe
      - PRB pairs shared by two distributed sets and a localized grant need five beams and, with four slots, two
        passes, which doubles the mapping time past the 10 us available.
      - serious
-     - ``NUM_BEAM_SLOTS`` is set from the measured cell count within 2 to 8. At 8 slots no pair needs a second pass
-       (at most three localized beams beside four distributed ones). At fewer slots this mix stays slower, and the
-       plan states it.
-     - ``beams``: a mixed pair measured for cycles
+     - The walker sends a pair owner by owner, so a pass costs only the REs of its own beams and a pair with more
+       beams than slots is not walked twice. Open: distributed owners are still stepped symbol by symbol, one owner
+       at a time, so regions full of distributed grants map in about 12,700 cycles against 7,000.
+     - ``beams``: pairs with 5 and 6 beams; ``workload``: the distributed region measured for cycles
    * - R5
      - A beam update takes eight 64-bit writes. Each write changed two antennas at once, so REs after the first
        write used a mixture of old and new weights, and one PRB pair could carry two precodings.

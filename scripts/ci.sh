@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Runs every CI step, counts them and ends on one summary line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local started=$(date +%s)
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok $name ($(( $(date +%s) - started )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($(( $(date +%s) - started )) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# MODEL SELF-TEST
+model_selftest() {
+  rm -rf build/ci/model_obj
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module model_selftest \
+    -Mdir build/ci/model_obj model/epd_model.sv tests/cases/model_selftest.sv > build/ci/model_build.log 2>&1 || return 1
+  build/ci/model_obj/Vmodel_selftest +verilator+quiet | tee build/ci/model_run.txt
+  grep -Eq '^[0-9]+ passed, 0 failed$' build/ci/model_run.txt
+}
+
+# SIGN-OFF: LOCK, DESIGN AND BENCH
+# OPEN (exit 0) is accepted: every failure must then stand in tb/pending or signoff/pending.
+signoff_function() {
+  signoff run signoff/epdcch.toml --only lock,design,bench --out build/signoff/ci-function -j 4
+}
+
+# FLOW THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
+flow() {
+  make ci-flow
+}
+
+floorplan_check_fails_on_bad_case() {
+  make check-floorplan-bad
+}
+
+# SIGN-OFF: CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+signoff_early() {
+  signoff run signoff/epdcch.toml --early build/epdcch/scan_stitch.def --out build/signoff/ci-early -j 4
+}
+
+step model_selftest model_selftest
+signoff_function > build/ci/signoff_function.log 2>&1 &
+function_pid=$!
+step flow flow
+step floorplan_check_fails_on_bad_case floorplan_check_fails_on_bad_case
+step signoff_early signoff_early
+echo "=== signoff_function"
+if wait $function_pid; then
+  passed=$((passed + 1))
+  echo "ok signoff_function"
+else
+  failed=$((failed + 1))
+  failures="$failures signoff_function"
+  echo "FAIL signoff_function"
+fi
+grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/ci/signoff_function.log | head -40
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,65 @@
+include = "signoff/epdcch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/epdcch/synth.v"
+def = "build/epdcch/final.def"
+gds = "build/epdcch/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+# The kit's models OR each write into the old word and its 128x64 model is empty, so our own models stand in.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are plain chain flops; shift paths are not functional"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.commit_req", "u_ring.u_node.ctx_req", "u_ring_reset.rst"]
+reason = "commit and context requests, and the ring reset state, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.commit_ack", "u_ring.u_core.ctx_ack", "u_ring.u_core.cfg_in_force", "u_core_reset.rst"]
+reason = "acknowledges, bank in force and core reset state into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.g_carrier*", "u_ring.u_node.held_*"]
+reason = "shadow registers and the held context copy stay still while their request is up; the core takes them through clock gates enabled from the synchronized request"
