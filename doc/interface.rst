@@ -21,7 +21,8 @@ Conventions
   are both high. Once ``valid`` is high, it and the fields stay unchanged until the transfer. ``ready`` may depend on
   ``valid``.
 * Fields of a link are undefined while its ``valid`` is low, and an RE lane's fields are undefined while its
-  ``re_mask`` bit is low.
+  ``re_mask`` bit is low. Two fields are defined at every edge from the first after reset: ``gnt_kind`` and
+  ``re_mask`` are 0 while their link's ``valid`` is low.
 * A subframe is named by the frame number modulo 8 (``frame``) and the subframe number 0 to 9 (``subframe``). Its
   absolute index is ``t = 10 * frame + subframe`` (0 to 79), and ``t + 1`` wraps from 79 to 0.
 * Numbers in the tables are decimal unless they carry a ``0x`` prefix.
