@@ -18,6 +18,7 @@
     "rtl/epd_mapper_gold.sv",
     "rtl/epd_mapper_walk.sv",
     "rtl/epd_mapper_walk_emit.sv",
+    "rtl/epd_mapper_walk_pick.sv",
     "rtl/epd_mapper_walk_scan.sv",
     "rtl/epd_mapper_walk_symbol.sv",
     "rtl/epd_mapper_writer.sv",

@@ -127,22 +127,37 @@ pipeline never stalls inside.
 Mapper walk
 ~~~~~~~~~~~
 
-For each carrier the walker takes the records of the mapped slot, finds the EREG owners of each granted PRB pair,
-and walks its positions from the start symbol on, two a cycle. A position is an RE of an owner when it is not
-skipped. The bit index of an RE in its grant follows TS 36.211 section 6.8A.5, which orders the grant's REs by
-symbol and then by subcarrier across all its PRB pairs. Because skipping is the same in every pair, and a symbol
-holds at most one position of each EREG, the index is::
+For each carrier the walker takes the records of the mapped slot and finds the EREG owners of each granted PRB
+pair. An owner is one grant in one pair. Each owner becomes a mask of its REs in the pass, one bit for each of the
+144 positions, set where the position is not skipped, belongs to one of the owner's EREGs and is on a port that the
+pass takes. The walker sends the owners' REs one owner after the other, two a cycle. The two lanes of a cycle can
+come from two symbols of one owner, or from the last RE of one owner and the first of the next, so an owner costs
+only its REs. This matters for distributed sets, where an owner often holds a single EREG of the pair and so one RE
+in a symbol at most. Sixteen such owners fill a pair, and a walk that stepped each owner symbol by symbol would need
+about 210 cycles for it instead of 66.
+
+The bit index of an RE in its grant follows TS 36.211 section 6.8A.5, which orders the grant's REs by symbol and
+then by subcarrier across all its PRB pairs. Because skipping is the same in every pair, and a symbol holds at most
+one position of each EREG, the index is::
 
     j = A(l) + B(r, l) + C
 
 where ``A(l)`` counts the grant's REs in earlier symbols over all its pairs, ``B(r, l)`` its REs in symbol l of its
 earlier pairs, and ``C`` its REs earlier in the same symbol of this pair. ``A`` and ``B`` are sums, over the EREGs
 that have a position in symbol l, of the grant's EREG multiplicity (the number of its pairs that hold the EREG).
-Within a pair a grant's indices rise, so its coded-bit words are fetched in order.
+Two tables of the carrier give them: the kept positions of each symbol, and for each EREG class (EREG mod 4) the
+kept positions in the symbols before it. They are built one symbol a cycle when the walk reaches a carrier, after
+the RE stages have emptied, which costs about 20 cycles a carrier. Every lane computes its own index from them.
+
+Within a pair a grant's indices rise, so its coded-bit words are fetched in order. The last word read is kept with
+its grant, and a lane of that grant in that word takes its bits from there. A beat therefore needs one read at
+most, except when both lanes miss on different words, and then it goes out as two beats, lane 0 first. The grant is
+part of the match because a neighbour that shares the word may still be written by the encoder.
 
 Each PRB pair needs the beams of its localized owners and, for distributed owners, the two port beams of their
-set. Their loads go to the precoder ahead of the pair's REs. A pair that needs more beams than ``NUM_BEAM_SLOTS``
-is walked in passes.
+set. Their loads go to the precoder ahead of the pair's REs, and the second lane never takes the first RE of an
+owner that has loads of its own. A pair that needs more beams than ``NUM_BEAM_SLOTS`` is walked in passes, each over
+the owners' REs on as many beams as there are slots.
 
 Memory maps
 -----------

@@ -92,7 +92,8 @@ module epd_mapper_walk #(
   end
 
   // OWNER TABLE
-  // Four entries: the owner being stepped, the one before it (still read by the emit stages) and two written ahead.
+  // A shift register of four owners with its head at entry 0, so the owner masks are formed straight from flops.
+  // The head leaves when the pick stage takes it.
   logic        write;
   logic        write_end;
   logic [1:0]  write_carrier;
@@ -126,49 +127,57 @@ module epd_mapper_walk #(
   logic [2:0]  owner_slot107 [OWNERS];
   logic [2:0]  owner_slot109 [OWNERS];
 
-  logic [1:0]  write_index;
-  logic [1:0]  read_index;
-  logic [1:0]  pending;
+  logic [2:0]  pending;
   logic        owner_full;
   logic        owner_pop;
-  logic [1:0]  symbol_entry;
-  logic [1:0]  grant_entry;
+  logic [2:0]  write_entry;
 
-  assign owner_full = pending >= 2'(OWNERS - 1);
+  assign owner_full = pending == 3'(OWNERS);
+  assign write_entry = pending - {2'd0, owner_pop};
 
   always_ff @(posedge clk) begin
     if (rst || begin_map) begin
-      write_index <= 2'd0;
-      read_index <= 2'd0;
-      pending <= 2'd0;
+      pending <= 3'd0;
     end else begin
-      if (write) begin
-        write_index <= (write_index == 2'(OWNERS - 1)) ? 2'd0 : write_index + 2'd1;
-      end
-      if (owner_pop) begin
-        read_index <= (read_index == 2'(OWNERS - 1)) ? 2'd0 : read_index + 2'd1;
-      end
-      pending <= pending + {1'b0, write} - {1'b0, owner_pop};
+      pending <= pending + {2'd0, write} - {2'd0, owner_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      owner_end[write_index] <= write_end;
-      owner_carrier[write_index] <= write_carrier;
-      owner_grant[write_index] <= write_grant;
-      owner_start[write_index] <= write_start;
-      owner_subcarrier[write_index] <= write_subcarrier;
-      owner_classes[write_index] <= write_classes;
-      owner_groups[write_index] <= write_groups;
-      owner_weight[write_index] <= write_weight;
-      owner_before[write_index] <= write_before;
-      owner_emit[write_index] <= write_emit;
-      owner_load[write_index] <= write_load;
-      owner_beam107[write_index] <= write_beam107;
-      owner_beam109[write_index] <= write_beam109;
-      owner_slot107[write_index] <= write_slot107;
-      owner_slot109[write_index] <= write_slot109;
+    for (int n = 0; n < OWNERS; n++) begin
+      if (write && (write_entry == 3'(n))) begin
+        owner_end[n] <= write_end;
+        owner_carrier[n] <= write_carrier;
+        owner_grant[n] <= write_grant;
+        owner_start[n] <= write_start;
+        owner_subcarrier[n] <= write_subcarrier;
+        owner_classes[n] <= write_classes;
+        owner_groups[n] <= write_groups;
+        owner_weight[n] <= write_weight;
+        owner_before[n] <= write_before;
+        owner_emit[n] <= write_emit;
+        owner_load[n] <= write_load;
+        owner_beam107[n] <= write_beam107;
+        owner_beam109[n] <= write_beam109;
+        owner_slot107[n] <= write_slot107;
+        owner_slot109[n] <= write_slot109;
+      end else if (owner_pop && (n < OWNERS - 1)) begin
+        owner_end[n] <= owner_end[n + 1];
+        owner_carrier[n] <= owner_carrier[n + 1];
+        owner_grant[n] <= owner_grant[n + 1];
+        owner_start[n] <= owner_start[n + 1];
+        owner_subcarrier[n] <= owner_subcarrier[n + 1];
+        owner_classes[n] <= owner_classes[n + 1];
+        owner_groups[n] <= owner_groups[n + 1];
+        owner_weight[n] <= owner_weight[n + 1];
+        owner_before[n] <= owner_before[n + 1];
+        owner_emit[n] <= owner_emit[n + 1];
+        owner_load[n] <= owner_load[n + 1];
+        owner_beam107[n] <= owner_beam107[n + 1];
+        owner_beam109[n] <= owner_beam109[n + 1];
+        owner_slot107[n] <= owner_slot107[n + 1];
+        owner_slot109[n] <= owner_slot109[n + 1];
+      end
     end
   end
 
@@ -208,91 +217,182 @@ module epd_mapper_walk #(
     .owner_slot109    (write_slot109)
   );
 
-  // SYMBOL STEPS
-  logic        item_valid;
-  logic [1:0]  item_kind;
-  logic [1:0]  item_entry;
-  logic [3:0]  item_symbol;
-  logic        item_first;
-  logic [11:0] item_full;
-  logic [11:0] item_remain;
-  logic [11:0] item_counts;
-  logic        take;
+  // OWNER MASKS
+  logic         item_valid;
+  logic [1:0]   item_kind;
+  logic [167:0] item_mask;
+  logic [1:0]   item_carrier;
+  logic [4:0]   item_grant;
+  logic [7:0]   item_start;
+  logic [10:0]  item_subcarrier;
+  logic [3:0]   item_classes;
+  logic [3:0]   item_groups;
+  logic [1:0]   item_weight;
+  logic [11:0]  item_before;
+  logic [7:0]   item_beam;
+  logic [2:0]   item_slot107;
+  logic [2:0]   item_slot109;
+  logic [167:0] kept_rows;
+  logic [335:0] class_sums;
+  logic         take;
+  logic         pick_idle;
+  logic         emit_idle;
 
   epd_mapper_walk_symbol u_symbol (
-    .clk           (clk),
-    .rst           (rst),
-    .begin_map     (begin_map),
-    .subframe      (subframe),
-    .bank          (bank),
-    .cfg_bank0     (cfg_bank0),
-    .cfg_bank1     (cfg_bank1),
-    .owner_ready   (pending != 2'd0),
-    .owner_index   (read_index),
-    .owner_end     (owner_end[read_index]),
-    .owner_carrier (owner_carrier[read_index]),
-    .owner_load    (owner_load[read_index]),
-    .owner_beam107 (owner_beam107[read_index]),
-    .owner_beam109 (owner_beam109[read_index]),
-    .owner_slot107 (owner_slot107[read_index]),
-    .owner_slot109 (owner_slot109[read_index]),
-    .owner_classes (owner_classes[read_index]),
-    .owner_groups  (owner_groups[read_index]),
-    .owner_emit    (owner_emit[read_index]),
-    .owner_pop     (owner_pop),
-    .take          (take),
-    .item_valid    (item_valid),
-    .item_kind     (item_kind),
-    .item_entry    (item_entry),
-    .item_symbol   (item_symbol),
-    .item_first    (item_first),
-    .item_full     (item_full),
-    .item_remain   (item_remain),
-    .item_counts   (item_counts)
+    .clk              (clk),
+    .rst              (rst),
+    .begin_map        (begin_map),
+    .subframe         (subframe),
+    .bank             (bank),
+    .cfg_bank0        (cfg_bank0),
+    .cfg_bank1        (cfg_bank1),
+    .owner_ready      (pending != 3'd0),
+    .owner_end        (owner_end[0]),
+    .owner_carrier    (owner_carrier[0]),
+    .owner_grant      (owner_grant[0]),
+    .owner_start      (owner_start[0]),
+    .owner_subcarrier (owner_subcarrier[0]),
+    .owner_load       (owner_load[0]),
+    .owner_beam107    (owner_beam107[0]),
+    .owner_beam109    (owner_beam109[0]),
+    .owner_slot107    (owner_slot107[0]),
+    .owner_slot109    (owner_slot109[0]),
+    .owner_classes    (owner_classes[0]),
+    .owner_groups     (owner_groups[0]),
+    .owner_weight     (owner_weight[0]),
+    .owner_before     (owner_before[0]),
+    .owner_emit       (owner_emit[0]),
+    .owner_pop        (owner_pop),
+    .emit_idle        (pick_idle && emit_idle),
+    .take             (take),
+    .item_valid       (item_valid),
+    .item_kind        (item_kind),
+    .item_mask        (item_mask),
+    .item_carrier     (item_carrier),
+    .item_grant       (item_grant),
+    .item_start       (item_start),
+    .item_subcarrier  (item_subcarrier),
+    .item_classes     (item_classes),
+    .item_groups      (item_groups),
+    .item_weight      (item_weight),
+    .item_before      (item_before),
+    .item_beam        (item_beam),
+    .item_slot107     (item_slot107),
+    .item_slot109     (item_slot109),
+    .kept_rows        (kept_rows),
+    .class_sums       (class_sums)
+  );
+
+  // PICK
+  logic        hold;
+  logic        beat_valid;
+  logic [1:0]  beat_kind;
+  logic [7:0]  beat_beam;
+  logic [2:0]  beat_slot;
+  logic [1:0]  beat_carrier;
+  logic [1:0]  lane_valid;
+  logic [3:0]  lane_symbol [2];
+  logic [3:0]  lane_position [2];
+  logic [2:0]  lane_slot [2];
+  logic [4:0]  lane_grant [2];
+  logic [7:0]  lane_start [2];
+  logic [10:0] lane_subcarrier [2];
+  logic [3:0]  lane_classes [2];
+  logic [1:0]  lane_weight [2];
+  logic [11:0] lane_before [2];
+  logic [11:0] lane_kept [2];
+  logic [11:0] lane_owned [2];
+  logic [15:0] lane_eregs [2];
+  logic [23:0] lane_sums [2];
+
+  epd_mapper_walk_pick u_pick (
+    .clk             (clk),
+    .rst             (rst),
+    .begin_map       (begin_map),
+    .hold            (hold),
+    .item_valid      (item_valid),
+    .item_kind       (item_kind),
+    .item_mask       (item_mask),
+    .item_carrier    (item_carrier),
+    .item_grant      (item_grant),
+    .item_start      (item_start),
+    .item_subcarrier (item_subcarrier),
+    .item_classes    (item_classes),
+    .item_groups     (item_groups),
+    .item_weight     (item_weight),
+    .item_before     (item_before),
+    .item_beam       (item_beam),
+    .item_slot107    (item_slot107),
+    .item_slot109    (item_slot109),
+    .kept_rows       (kept_rows),
+    .class_sums      (class_sums),
+    .take            (take),
+    .idle            (pick_idle),
+    .beat_valid      (beat_valid),
+    .beat_kind       (beat_kind),
+    .beat_beam       (beat_beam),
+    .beat_slot       (beat_slot),
+    .beat_carrier    (beat_carrier),
+    .lane_valid      (lane_valid),
+    .lane_symbol     (lane_symbol),
+    .lane_position   (lane_position),
+    .lane_slot       (lane_slot),
+    .lane_grant      (lane_grant),
+    .lane_start      (lane_start),
+    .lane_subcarrier (lane_subcarrier),
+    .lane_classes    (lane_classes),
+    .lane_weight     (lane_weight),
+    .lane_before     (lane_before),
+    .lane_kept       (lane_kept),
+    .lane_owned      (lane_owned),
+    .lane_eregs      (lane_eregs),
+    .lane_sums       (lane_sums)
   );
 
   // RE EMISSION
   epd_mapper_walk_emit u_emit (
-    .clk              (clk),
-    .rst              (rst),
-    .begin_map        (begin_map),
-    .half             (subframe[0]),
-    .item_valid       (item_valid),
-    .item_kind        (item_kind),
-    .item_entry       (item_entry),
-    .item_symbol      (item_symbol),
-    .item_first       (item_first),
-    .item_full        (item_full),
-    .item_remain      (item_remain),
-    .item_counts      (item_counts),
-    .take             (take),
-    .symbol_entry     (symbol_entry),
-    .symbol_slot107   (owner_slot107[symbol_entry]),
-    .symbol_slot109   (owner_slot109[symbol_entry]),
-    .symbol_weight    (owner_weight[symbol_entry]),
-    .symbol_before    (owner_before[symbol_entry]),
-    .grant_entry      (grant_entry),
-    .grant_carrier    (owner_carrier[grant_entry]),
-    .grant_index      (owner_grant[grant_entry]),
-    .grant_start      (owner_start[grant_entry]),
-    .grant_subcarrier (owner_subcarrier[grant_entry]),
-    .complete         (complete),
-    .walk_cb_req      (walk_cb_req),
-    .walk_cb_carrier  (walk_cb_carrier),
-    .walk_cb_addr     (walk_cb_addr),
-    .walk_cb_data     (walk_cb_data),
-    .pc_valid         (pc_valid),
-    .pc_ready         (pc_ready),
-    .pc_kind          (pc_kind),
-    .pc_beam          (pc_beam),
-    .pc_mask          (pc_mask),
-    .pc_addr0         (pc_addr0),
-    .pc_addr1         (pc_addr1),
-    .pc_bits0         (pc_bits0),
-    .pc_bits1         (pc_bits1),
-    .pc_slot0         (pc_slot0),
-    .pc_slot1         (pc_slot1),
-    .end_sent         (end_sent)
+    .clk             (clk),
+    .rst             (rst),
+    .begin_map       (begin_map),
+    .half            (subframe[0]),
+    .beat_valid      (beat_valid),
+    .beat_kind       (beat_kind),
+    .beat_beam       (beat_beam),
+    .beat_slot       (beat_slot),
+    .beat_carrier    (beat_carrier),
+    .lane_valid      (lane_valid),
+    .lane_symbol     (lane_symbol),
+    .lane_position   (lane_position),
+    .lane_slot       (lane_slot),
+    .lane_grant      (lane_grant),
+    .lane_start      (lane_start),
+    .lane_subcarrier (lane_subcarrier),
+    .lane_classes    (lane_classes),
+    .lane_weight     (lane_weight),
+    .lane_before     (lane_before),
+    .lane_kept       (lane_kept),
+    .lane_owned      (lane_owned),
+    .lane_eregs      (lane_eregs),
+    .lane_sums       (lane_sums),
+    .hold            (hold),
+    .idle            (emit_idle),
+    .complete        (complete),
+    .walk_cb_req     (walk_cb_req),
+    .walk_cb_carrier (walk_cb_carrier),
+    .walk_cb_addr    (walk_cb_addr),
+    .walk_cb_data    (walk_cb_data),
+    .pc_valid        (pc_valid),
+    .pc_ready        (pc_ready),
+    .pc_kind         (pc_kind),
+    .pc_beam         (pc_beam),
+    .pc_mask         (pc_mask),
+    .pc_addr0        (pc_addr0),
+    .pc_addr1        (pc_addr1),
+    .pc_bits0        (pc_bits0),
+    .pc_bits1        (pc_bits1),
+    .pc_slot0        (pc_slot0),
+    .pc_slot1        (pc_slot1),
+    .end_sent        (end_sent)
   );
 
 endmodule

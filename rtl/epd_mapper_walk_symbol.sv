@@ -1,4 +1,4 @@
-// Symbol steps of the mapper walk, giving each owner's REs and first bit index symbol by symbol.
+// Symbol tables of the walked carrier and the owner masks of the mapper walk, one owner a cycle.
 module epd_mapper_walk_symbol (
   input  logic         clk,
   input  logic         rst,
@@ -8,9 +8,11 @@ module epd_mapper_walk_symbol (
   input  logic [511:0] cfg_bank0,
   input  logic [511:0] cfg_bank1,
   input  logic         owner_ready,
-  input  logic [1:0]   owner_index,
   input  logic         owner_end,
   input  logic [1:0]   owner_carrier,
+  input  logic [4:0]   owner_grant,
+  input  logic [7:0]   owner_start,
+  input  logic [10:0]  owner_subcarrier,
   input  logic [1:0]   owner_load,
   input  logic [7:0]   owner_beam107,
   input  logic [7:0]   owner_beam109,
@@ -18,17 +20,28 @@ module epd_mapper_walk_symbol (
   input  logic [2:0]   owner_slot109,
   input  logic [3:0]   owner_classes,
   input  logic [3:0]   owner_groups,
+  input  logic [1:0]   owner_weight,
+  input  logic [11:0]  owner_before,
   input  logic [1:0]   owner_emit,
   output logic         owner_pop,
+  input  logic         emit_idle,
   input  logic         take,
   output logic         item_valid,
   output logic [1:0]   item_kind,
-  output logic [1:0]   item_entry,
-  output logic [3:0]   item_symbol,
-  output logic         item_first,
-  output logic [11:0]  item_full,
-  output logic [11:0]  item_remain,
-  output logic [11:0]  item_counts
+  output logic [167:0] item_mask,
+  output logic [1:0]   item_carrier,
+  output logic [4:0]   item_grant,
+  output logic [7:0]   item_start,
+  output logic [10:0]  item_subcarrier,
+  output logic [3:0]   item_classes,
+  output logic [3:0]   item_groups,
+  output logic [1:0]   item_weight,
+  output logic [11:0]  item_before,
+  output logic [7:0]   item_beam,
+  output logic [2:0]   item_slot107,
+  output logic [2:0]   item_slot109,
+  output logic [167:0] kept_rows,
+  output logic [335:0] class_sums
 );
 
   import epd_pkg::*;
@@ -70,25 +83,7 @@ module epd_mapper_walk_symbol (
     endcase
   endfunction
 
-  // CARRIER SETTINGS
-  logic                        settings_valid;
-  logic                        settings_loading;
-  logic [1:0]                  settings_carrier;
-  logic [2:0]                  crs_shift;
-  logic [1:0]                  crs_ports;
-  logic [3:0]                  start_symbol;
-  logic                        nzp_on;
-  logic [1:0]                  nzp_ports;
-  logic [7:0]                  nzp_entry;
-  logic [9:0]                  zp_mask;
-  logic [CFG_CARRIER_BITS-1:0] cfg;
-  logic                        settings_ok;
-
-  // A new carrier takes two cycles: its number is registered first, so the bank select starts from a flop.
-  assign cfg = carrier_cfg(bank ? cfg_bank1 : cfg_bank0, settings_carrier);
-  assign settings_ok = settings_valid && (settings_carrier == owner_carrier);
-
-  // SKIPPED POSITIONS OF THE SYMBOL
+  // SKIPPED POSITIONS OF A SYMBOL
   function automatic logic kept(input logic [3:0] k, input logic [3:0] l, input logic [3:0] first_symbol,
                                 input logic [1:0] ports, input logic [2:0] shift, input logic nzp,
                                 input logic [1:0] nzp_code, input logic [7:0] entry, input logic [9:0] zp);
@@ -116,107 +111,113 @@ module epd_mapper_walk_symbol (
     kept = !((l < first_symbol) || crs_hit(ports, shift, k, l) || (nzp && nzp_symbol && nzp_carrier) || zp_hit);
   endfunction
 
-  // STEP CONTROL
-  logic        active;
-  logic [1:0]  entry;
-  logic        need107;
-  logic        need109;
-  logic [3:0]  symbol;
-  logic        first;
-  logic        shift;
-  logic        work;
-  logic        begin_owner;
-  logic        step_need107;
-  logic        step_need109;
-  logic [3:0]  step_symbol;
-  logic        step_first;
-  logic [1:0]  step_entry;
-  logic [1:0]  step_kind;
-  logic        step_valid;
-  logic        step_last;
-  logic [11:0] kept_by_subcarrier;
-  logic [11:0] slice;
+  // CARRIER SETTINGS
+  logic [1:0]                  settings_carrier;
+  logic [2:0]                  crs_shift;
+  logic [1:0]                  crs_ports;
+  logic [3:0]                  start_symbol;
+  logic                        nzp_on;
+  logic [1:0]                  nzp_ports;
+  logic [7:0]                  nzp_entry;
+  logic [9:0]                  zp_mask;
+  logic [CFG_CARRIER_BITS-1:0] cfg;
 
-  logic        settings_wanted;
-  logic        settings_latch;
+  // A new carrier's bank select starts from the registered carrier number.
+  assign cfg = carrier_cfg(bank ? cfg_bank1 : cfg_bank0, settings_carrier);
 
-  assign shift = !item_valid || take;
-  assign begin_owner = !active && owner_ready && !owner_end && settings_ok;
-  assign settings_wanted = !active && owner_ready && !owner_end && !settings_ok;
-  assign settings_latch = settings_wanted && settings_loading && (settings_carrier == owner_carrier);
-  assign step_symbol = symbol;
+  // TABLE BUILD
+  // The kept positions of each symbol (in subcarrier order) and, per EREG class, the kept positions of the
+  // symbols before it are built one symbol a cycle when the walk reaches a new carrier. The emit stages read both
+  // tables, so a build starts only once they hold no RE of the previous carrier.
+  typedef enum logic [1:0] {
+    BUILD_IDLE,
+    BUILD_SETTINGS,
+    BUILD_ROWS
+  } build_t;
+
+  build_t      build;
+  logic        tables_valid;
+  logic        tables_ok;
+  logic        build_start;
+  logic [3:0]  row;
+  logic [23:0] class_running;
+  logic [11:0] class_last;       // class counts of the previous row
+  logic [11:0] row_kept;
+  logic [11:0] row_slice;
+  logic [15:0] row_eregs;
+  logic [31:0] row_spread;
+  logic [2:0]  row_class [4];
+
+  assign tables_ok = tables_valid && (settings_carrier == owner_carrier);
+  assign build_start = (build == BUILD_IDLE) && owner_ready && !owner_end && !tables_ok && emit_idle;
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      kept_by_subcarrier[k] = kept(4'(k), step_symbol, start_symbol, crs_ports, crs_shift, nzp_on, nzp_ports,
-                                   nzp_entry, zp_mask);
+      row_kept[k] = kept(4'(k), row, start_symbol, crs_ports, crs_shift, nzp_on, nzp_ports, nzp_entry, zp_mask);
     end
     for (int i = 0; i < 12; i++) begin
-      if (!symbol_dmrs(step_symbol)) begin
-        slice[i] = kept_by_subcarrier[i];
+      if (!symbol_dmrs(row)) begin
+        row_slice[i] = row_kept[i];
       end else if (i < 6) begin
-        slice[i] = kept_by_subcarrier[dmrs_subcarrier(i)];
+        row_slice[i] = row_kept[dmrs_subcarrier(i)];
       end else begin
-        slice[i] = 1'b0;
+        row_slice[i] = 1'b0;
       end
     end
-  end
-
-  always_comb begin
-    work = active || begin_owner;
-    step_need107 = active ? need107 : owner_load[0];
-    step_need109 = active ? need109 : owner_load[1];
-    step_first = first;
-    step_entry = active ? entry : owner_index;
-    step_valid = work || (!active && owner_ready && owner_end);
-    step_last = 1'b0;
-    step_kind = KIND_RE;
-    if (!work) begin
-      step_kind = KIND_END;
-    end else if (step_need107 || step_need109) begin
-      step_kind = KIND_LOAD;
-    end else begin
-      step_last = step_symbol == 4'd13;
+    row_spread = {20'd0, row_slice} << symbol_phase(row);
+    row_eregs = row_spread[15:0] | row_spread[31:16];
+    for (int c = 0; c < 4; c++) begin
+      row_class[c] = {2'd0, row_eregs[c]} + {2'd0, row_eregs[c + 4]} + {2'd0, row_eregs[c + 8]}
+                     + {2'd0, row_eregs[c + 12]};
     end
   end
 
-  assign owner_pop = shift && ((work && step_last) || (!work && step_valid));
-
-  // While no owner is active, symbol and first already hold the start of the next owner.
   always_ff @(posedge clk) begin
     if (rst || begin_map) begin
-      active <= 1'b0;
-      settings_valid <= 1'b0;
-      settings_loading <= 1'b0;
-      first <= 1'b1;
-    end else if (shift) begin
-      if (settings_wanted) begin
-        settings_loading <= !settings_latch;
-        settings_valid <= settings_latch;
-      end
-      if (work) begin
-        active <= !step_last;
-        entry <= step_entry;
-        need107 <= 1'b0;
-        need109 <= step_need109 && step_need107;
-        first <= step_first;
-        if (!step_need107 && !step_need109) begin
-          first <= step_last;
+      build <= BUILD_IDLE;
+      tables_valid <= 1'b0;
+    end else begin
+      case (build)
+        BUILD_IDLE: begin
+          if (build_start) begin
+            tables_valid <= 1'b0;
+            build <= BUILD_SETTINGS;
+          end
         end
-      end
+        BUILD_SETTINGS: begin
+          build <= BUILD_ROWS;
+        end
+        BUILD_ROWS: begin
+          if (row == 4'd13) begin
+            tables_valid <= 1'b1;
+            build <= BUILD_IDLE;
+          end
+        end
+        default: begin
+          build <= BUILD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The counts of a row are added a cycle later, so the sum of the rows before row l is the running sum plus the
+  // counts of row l - 1.
+  logic [23:0] class_next;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      class_next[6 * c +: 6] = class_running[6 * c +: 6] + {3'd0, class_last[3 * c +: 3]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift && settings_wanted && !settings_latch) begin
+    if (build_start) begin
       settings_carrier <= owner_carrier;
     end
-    if (shift && settings_latch) begin
-      symbol <= {1'b0, cfg[CFG_START +: 3]};
-    end else if (shift && work && !step_need107 && !step_need109) begin
-      symbol <= step_last ? start_symbol : step_symbol + 4'd1;
-    end
-    if (shift && settings_latch) begin
+    if (build == BUILD_SETTINGS) begin
+      row <= 4'd0;
+      class_running <= 24'd0;
+      class_last <= 12'd0;
       crs_shift <= 3'(cfg[CFG_CELL_ID +: 9] % 9'd6);
       crs_ports <= cfg[CFG_CRS_PORTS +: 2];
       start_symbol <= {1'b0, cfg[CFG_START +: 3]};
@@ -229,70 +230,93 @@ module epd_mapper_walk_symbol (
         zp_mask <= 10'd0;
       end
     end
+    if (build == BUILD_ROWS) begin
+      row <= row + 4'd1;
+      for (int l = 0; l < 14; l++) begin
+        if (row == 4'(l)) begin
+          kept_rows[12 * l +: 12] <= row_slice;
+          class_sums[24 * l +: 24] <= class_next;
+        end
+      end
+      class_running <= class_next;
+      for (int c = 0; c < 4; c++) begin
+        class_last[3 * c +: 3] <= row_class[c];
+      end
+    end
   end
 
-  // EREGS OF THE SYMBOL
-  // The slice runs in subcarrier order. RE i of the symbol sits at position phase + i modulo 16, which gives its
-  // EREG and, by the 16-position block it falls in, its antenna port.
-  logic [3:0]  phase;
-  logic [31:0] spread;
-  logic [15:0] eregs;
-  logic [15:0] class_eregs;
-  logic [15:0] owned_eregs;
-  logic [11:0] owned_slice;
-  logic [11:0] odd_block;
-  logic [11:0] full_slice;
-  logic [11:0] remain_slice;
-  logic [11:0] counts;
+  // OWNER MASK
+  // Bit 12 l + i marks RE i of symbol l (subcarrier order) as one this owner sends in the pass: kept, of an EREG
+  // the owner holds, and on a port the pass takes.
+  logic [15:0]  owned_eregs;
+  logic [167:0] mask;
 
   always_comb begin
-    phase = symbol_phase(step_symbol);
-    spread = {20'd0, slice} << phase;
-    eregs = spread[15:0] | spread[31:16];
     for (int e = 0; e < 16; e++) begin
-      class_eregs[e] = owner_classes[e % 4];
       owned_eregs[e] = owner_classes[e % 4] && owner_groups[e / 4];
     end
-    for (int i = 0; i < 12; i++) begin
-      owned_slice[i] = owned_eregs[4'(phase + 4'(i))];
-      odd_block[i] = symbol_block(step_symbol) ^ ({1'b0, phase} + 5'(i) >= 5'd16);
-    end
-    full_slice = slice & owned_slice;
-    for (int i = 0; i < 12; i++) begin
-      remain_slice[i] = full_slice[i] && (odd_block[i] ? owner_emit[1] : owner_emit[0]);
-    end
-    for (int j = 0; j < 4; j++) begin
-      counts[3 * j +: 3] = 3'd0;
-      for (int b = 0; b < 4; b++) begin
-        counts[3 * j +: 3] = counts[3 * j +: 3] + {2'd0, eregs[4 * j + b] & class_eregs[4 * j + b]};
+    for (int l = 0; l < 14; l++) begin
+      for (int i = 0; i < 12; i++) begin
+        if ((i < 6) || !symbol_dmrs(4'(l))) begin
+          mask[12 * l + i] = kept_rows[12 * l + i] && owned_eregs[(int'(symbol_phase(4'(l))) + i) % 16]
+                             && owner_emit[symbol_block(4'(l)) ^ ((int'(symbol_phase(4'(l))) + i) >= 16)];
+        end else begin
+          mask[12 * l + i] = 1'b0;
+        end
       end
     end
   end
 
-  // ITEM
+  // ITEMS
+  // The table head is the item. An owner sends its beam loads first, then one item with its mask, and leaves the
+  // table when the pick stage takes that item.
+  logic [1:0] loads_sent;
+  logic [1:0] loads_left;
+  logic       load107;
+  logic       load109;
+
+  assign loads_left = owner_load & ~loads_sent;
+  assign load107 = !owner_end && loads_left[0];
+  assign load109 = !owner_end && !loads_left[0] && loads_left[1];
+  assign item_valid = owner_ready && (owner_end || tables_ok);
+  assign owner_pop = item_valid && take && !load107 && !load109;
+
   always_ff @(posedge clk) begin
     if (rst || begin_map) begin
-      item_valid <= 1'b0;
-    end else if (shift) begin
-      item_valid <= step_valid;
+      loads_sent <= 2'd0;
+    end else if (item_valid && take) begin
+      if (owner_pop) begin
+        loads_sent <= 2'd0;
+      end else begin
+        loads_sent <= loads_sent | {load109, load107};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      item_kind <= step_kind;
-      item_entry <= step_entry;
-      item_symbol <= step_symbol;
-      item_first <= step_first;
-      item_counts <= counts;
-      item_remain <= remain_slice;
-      if (step_kind == KIND_RE) begin
-        item_full <= full_slice;
-      end else if (step_need107) begin
-        item_full <= {1'b0, owner_slot107, owner_beam107};
-      end else begin
-        item_full <= {1'b0, owner_slot109, owner_beam109};
-      end
+  always_comb begin
+    item_carrier = owner_carrier;
+    item_grant = owner_grant;
+    item_start = owner_start;
+    item_subcarrier = owner_subcarrier;
+    item_classes = owner_classes;
+    item_groups = owner_groups;
+    item_weight = owner_weight;
+    item_before = owner_before;
+    item_slot109 = owner_slot109;
+    item_mask = mask;
+    if (owner_end) begin
+      item_kind = KIND_END;
+    end else if (load107 || load109) begin
+      item_kind = KIND_LOAD;
+    end else begin
+      item_kind = KIND_RE;
+    end
+    if (load109) begin
+      item_beam = owner_beam109;
+      item_slot107 = owner_slot109;
+    end else begin
+      item_beam = owner_beam107;
+      item_slot107 = owner_slot107;
     end
   end
 

@@ -628,7 +628,7 @@ module walk_tb;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (dut.u_emit.issue && dut.u_emit.straddle) begin
+      if (dut.u_emit.issue && dut.u_emit.split) begin
         cover_split++;
       end
       if (dut.u_scan.replay) begin
@@ -654,13 +654,13 @@ module walk_tb;
   end
 
   always @(posedge clk) begin
-    if (!dut.u_emit.pick_valid) begin
+    if (dut.u_pick.idle) begin
       idle_emit++;
       if (trace) begin
         $display("%0d emit stage empty", cycle);
       end
     end
-    if (!dut.u_symbol.active && (dut.pending == 0)) begin
+    if (!dut.u_symbol.item_valid && (dut.pending == 0)) begin
       idle_owner++;
     end
     if (dut.u_emit.hold) begin
@@ -678,6 +678,8 @@ module walk_tb;
   end
 
   // RUN ONE MAPPING
+  int last_cycles;
+
   task automatic run(input string name, input int limit);
     int errors_before;
     int cycles;
@@ -710,6 +712,7 @@ module walk_tb;
       end
     end
     cycles = last_re_cycle - start_cycle;
+    last_cycles = cycles;
     check(!timed_out, "mapping did not finish");
     check(end_seen, "no end marker");
     check(received_total == expected_total,
@@ -730,6 +733,14 @@ module walk_tb;
       $display("FAIL %-28s %5d REs expected, %0d received", name, expected_total, received_total);
     end
     repeat (3) @(posedge clk);
+  endtask
+
+  // The full runs must map in the time of the workload, 7,000 cycles, with the slots as built or more.
+  task automatic check_rate(input string name);
+    if ((NUM_BEAM_SLOTS >= 4) && (last_cycles > 7000)) begin
+      checks_failed++;
+      $display("FAIL %s mapped in %0d cycles, limit 7000", name, last_cycles);
+    end
   endtask
 
   // A mapping cut short by a reset; the next run must start clean.
@@ -836,6 +847,24 @@ module walk_tb;
     end
   endfunction
 
+  // Every pair of every carrier filled with distributed grants of sets of eight pairs: sixteen L=2 grants of both
+  // sets on pairs 0 to 7 (one EREG per owner, four beams per pair), eight L=4 on pairs 8 to 15 and four L=8 on pairs
+  // 16 to 23, 28 grants.
+  function automatic void full_distributed_levels();
+    for (int c = 0; c < 4; c++) begin
+      cfg[c] = make_cfg(pick(504), pick(3), 1, 8 * c, 0, 0, 0, 200, 0, 200, random_dbeam());
+      for (int n = 0; n < 16; n++) begin
+        void'(add_grant(c, 24'h0000FF, 1'b1, 1, 2 * n, 8'(n & 1)));
+      end
+      for (int n = 0; n < 8; n++) begin
+        void'(add_grant(c, 24'h00FF00, 1'b1, 2, 4 * n, 8'(1)));
+      end
+      for (int n = 0; n < 4; n++) begin
+        void'(add_grant(c, 24'hFF0000, 1'b1, 3, 8 * n, 8'(0)));
+      end
+    end
+  endfunction
+
   initial begin
     int n_runs;
     int seed;
@@ -878,12 +907,14 @@ module walk_tb;
     full_localized(1'b0);
     finish_scenario();
     run("full localized", 20000);
+    check_rate("full localized");
 
     new_subframe();
     clear_scenario();
     full_localized(1'b1);
     finish_scenario();
     run("full localized shuffled", 20000);
+    check_rate("full localized shuffled");
 
     // throughput, distributed sets of eight pairs
     new_subframe();
@@ -891,6 +922,13 @@ module walk_tb;
     full_distributed();
     finish_scenario();
     run("full distributed L=1", 40000);
+
+    new_subframe();
+    clear_scenario();
+    full_distributed_levels();
+    finish_scenario();
+    run("full distributed L=2, 4, 8", 40000);
+    check_rate("full distributed L=2, 4, 8");
 
     for (int i = 0; i < n_runs; i++) begin
       gnt_percent = 60 + pick(41);
