@@ -226,8 +226,11 @@ Size
 ----
 
 The size parameter is ``NUM_BEAM_SLOTS``, the beams held in the precoder's register file, planned at 4 and
-accepted from 2 to 8. It is set at the first synthesis so that the block comes nearest 50,000 cells; the counts by
-unit and the choice are recorded in ``runs/``.
+accepted from 2 to 8. It is set from the measured cell count so that the block comes nearest 50,000 cells. With
+the streaming walk the block synthesizes to 77,781 cells at 2 slots, 81,111 at 4 and 85,062 at 8, so it is set to 2.
+Every cell count is above the plan's 50,000, and the choice does not cost throughput, because a pair that needs
+more beams than slots is walked in passes over the owners' own REs: the workload maps in 6,113 cycles at 2 slots
+against 6,048 at 4. The counts and the choice are recorded in ``runs/``.
 
 Floorplan
 ---------

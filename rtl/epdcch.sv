@@ -1,6 +1,6 @@
 // EPDCCH allocator, RE mapper and 16-antenna precoder for four LTE-Advanced carriers.
 module epdcch #(
-  parameter int NUM_BEAM_SLOTS = 4,
+  parameter int NUM_BEAM_SLOTS = 2,
   parameter int SCAN_CHAINS = 64
 ) (
   input  logic                   clk,
