@@ -44,12 +44,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are plain chain flops; shift paths are not functional"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_node.commit_req", "u_ring.u_node.ctx_req", "u_ring_reset.rst"]
 reason = "commit and context requests, and the ring reset state, into clk"
@@ -63,3 +57,29 @@ reason = "acknowledges, bank in force and core reset state into ring_clk"
 scheme = "qualified"
 from = ["u_ring.u_node.g_carrier*", "u_ring.u_node.held_*"]
 reason = "shadow registers and the held context copy stay still while their request is up; the core takes them through clock gates enabled from the synchronized request"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "epd_hash"
+text = ["default: hash_constant = 16'd0;"]
+reason = "k is t mod 10, so the case index {set, k} never holds the codes 10 to 15 of either set"
+
+[[coverage.exclude]]
+module = "epd_hash_engine"
+text = ["default: begin"]
+reason = "the state register takes only the seven codes of its enumeration, and no assignment gives it code 7"
+
+[[coverage.exclude]]
+module = "epd_hash_engine"
+text = ["end else if (result) begin"]
+reason = "the hold registers are clocked through a gate enabled by accept, capture or result, so one of the three arms always applies"
+
+[[coverage.exclude]]
+module = "epd_mapper_writer"
+text = ["default: begin"]
+reason = "the state register takes only the seven codes of its enumeration, and no assignment gives it code 7"
+
+[[coverage.exclude]]
+module = "epd_mapper_writer"
+text = ["end else if (finished) begin"]
+reason = "the flags are clocked through a gate enabled by reset, opening or finishing, so one of the three arms always applies"

@@ -226,7 +226,7 @@ module epdcch_tb;
   // RUN STATE
   string        test_name = "workload";
   int           seed = 1;
-  localparam real DEADLINE_US = 150.0;        // the longest run takes about 60 us
+  localparam real DEADLINE_US = 150.0;        // the longest run takes about 80 us
   localparam int  NODE_LATENCY = 2;           // ring cycles from ring_in to ring_out
   bit           finished = 1'b0;
   carrier_cfg_t cfg [4];
@@ -345,6 +345,22 @@ module epdcch_tb;
         end
       end
     join_none
+  endtask
+
+  // STATUS must show no pending commit or context write within the limit, else the run stops here.
+  task automatic expect_settled(string check, real limit_us);
+    bit [31:0] status;
+    realtime   start;
+    start = $realtime;
+    forever begin
+      u_ring.read(ADDR_STATUS, status);
+      if (status[1:0] == 2'b00)
+        return;
+      if ($realtime - start > limit_us * 1000.0 * 1ns) begin
+        fail(check, $sformatf("STATUS still 0x%08h %0.1f us after the core reset", status, limit_us));
+        finish_run();
+      end
+    end
   endtask
 
   task automatic ring_reset(int cycles);
@@ -783,6 +799,21 @@ module epdcch_tb;
     u_core.close(t);
     u_core.wait_mapped();
 
+    // occupancy of every region pair: three level-4 requests on each two-pair set, the third one blocked
+    t = next_t(t, 1);
+    for (int i = 0; i < 12; i++) begin
+      context_t c;
+      c = random_context(2, 2'd0);
+      c.bitmap = range_bitmap(2 * i, 2);
+      set_context(1, 170 + i, c);
+    end
+    u_ring.quiet();
+    for (int i = 0; i < 12; i++)
+      for (int k = 0; k < 3; k++)
+        u_core.request(1, t, 170 + i, 1, 2, 9);
+    u_core.close(t);
+    u_core.wait_mapped();
+
     // coverage of the run
     foreach (granted[d, l])
       granted[d][l] = 0;
@@ -847,7 +878,55 @@ module epdcch_tb;
         u_core.request($urandom_range(0, 3), target, ues[$urandom_range(0, 63)], $urandom_range(0, 1),
                        $urandom_range(0, 3), $urandom_range(0, 255));
       end
+
+      // context writes that land while the new subframe's sweep runs, each to an unusable spare context
+      if (step == 2) begin
+        for (int i = 0; i < 14; i++) begin
+          context_t c;
+          c = random_context(8);
+          c.bitmap = random_bitmap(3);
+          set_context(i % 2, 4 * i + 1, c);
+        end
+      end
       u_core.wait_responses();
+
+      // every usable context must have kept its own values through the sweep
+      if (step == 2) begin
+        u_ring.quiet();
+        foreach (ues[i])
+          for (int set = 0; set < 2; set++)
+            u_core.request(i % 4, t, ues[i], set, 4, 6);
+        u_core.wait_responses();
+      end
+
+      // a context write meets a lookup on its set in every cycle, and its UE is asked for as soon as STATUS
+      // shows the write complete, ahead of the lookups still queued
+      if (step == 3) begin
+        context_t  c;
+        dci_item_t first;
+        bit [31:0] status;
+        int        executed;
+        // the opening's context sweep ends first, so the write is taken at once and then waits for the lookups
+        u_core.wait_cycles(8000);
+        c = random_context(8);
+        c.rnti = rnti_distinct(1);
+        ctx_table[1][ues[13]] = c;
+        executed = ctx_go_executed;
+        void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(c)));
+        void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, c.bitmap}));
+        void'(u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(1, ues[13], 1'b1), 0, 1'b1));
+        for (int i = 0; i < 600; i++)
+          u_core.request(i % 4, t, 4 * (i % 64), 1, i % 5, 5);
+        while (ctx_go_executed == executed)
+          @(negedge ring_clk);
+        do
+          u_ring.read(ADDR_STATUS, status);
+        while (status[1]);
+        first = '{close: 1'b0, carrier: 0, t: t, ue: ues[13], set: 1, level: 0, beam: 5, gap: 0, subframe_raw: -1};
+        u_core.dci_q.push_front(first);
+        u_core.wait_responses();
+        u_ring.quiet();
+      end
 
       // mid-frame rewrite with two subframes open
       if (step == 6) begin
@@ -1157,6 +1236,32 @@ module epdcch_tb;
     end
     if (centre_res == 0)
       fail("centre_cover", "no subframe other than 0 and 5 used the centre PRBs, so the preset was not tested");
+
+    // in subframe 60 on carrier 0, whose pairs 7 to 12 are the centre PRBs, candidates 4 to 7 of an eight-pair
+    // set are the first free ones, behind candidates on the centre pairs and on a pair already granted
+    for (int t = 57; t < 60; t++)
+      u_core.close(t);
+    begin
+      context_t c;
+      int       residues [4];
+      residues = '{20, 17, 14, 11};
+      c = random_context(2, 2'd0);
+      c.bitmap = range_bitmap(0, 1) | range_bitmap(13, 1);
+      set_context(0, 30, c);
+      for (int i = 0; i < 4; i++) begin
+        c = random_context(8, 2'd0);
+        c.bitmap = range_bitmap(0, 2) | range_bitmap(7, 6);
+        c.rnti = rnti_with(0, 0, 32, residues[i]);
+        set_context(0, 31 + i, c);
+      end
+      u_ring.quiet();
+      u_core.request(0, 60, 30, 0, 2, 1);
+      u_core.request(0, 60, 30, 0, 2, 1);
+      for (int i = 0; i < 4; i++)
+        u_core.request(0, 60, 31 + i, 0, 0, 2);
+      u_core.close(60);
+      u_core.wait_mapped();
+    end
   endtask
 
   // BEAMS
@@ -1352,7 +1457,22 @@ module epdcch_tb;
       @(negedge clk);
     for (int i = 0; i < 8; i++)
       random_request(next_t(t, 1));
+
+    // the pulse drops a context write that the core has just taken, and its pending bit must still clear
+    begin
+      context_t dropped;
+      int       executed;
+      dropped = random_context(4);
+      ctx_table[1][252] = dropped;
+      executed = ctx_go_executed;
+      void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(dropped)));
+      void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, dropped.bitmap}));
+      void'(u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(1, 252, 1'b1)));
+      while (ctx_go_executed == executed)
+        @(negedge clk);
+    end
     core_reset(2);
+    expect_settled("reset_core_pending", 10.0);
     u_core.wait_responses();
     u_core.wait_cycles(700);
     u_ring.quiet();
