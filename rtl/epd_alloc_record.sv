@@ -122,17 +122,23 @@ module epd_alloc_record
   );
 
   // SLOT GRANT COUNTS
-  // A grant counts from the cycle its record is in the macro.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_grants <= '0;
-    end else begin
-      if (clear) begin
-        slot_grants[24*clear_slot +: 24] <= '0;
+  // A grant counts from the cycle its record is in the macro. Each count is a register of its own,
+  // written by a constant index.
+  for (genvar s = 0; s < 3; s++) begin : g_slot_count
+    for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+      logic [5:0] count;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          count <= '0;
+        end else if (write_valid && write_slot == 2'(s) && write_carrier == 2'(c)) begin
+          count <= count + 6'd1;
+        end else if (clear && clear_slot == 2'(s)) begin
+          count <= '0;
+        end
       end
-      if (write_valid) begin
-        slot_grants[24*write_slot + 6*write_carrier +: 6] <= slot_grants[24*write_slot + 6*write_carrier +: 6] + 6'd1;
-      end
+
+      assign slot_grants[24*s + 6*c +: 6] = count;
     end
   end
 
