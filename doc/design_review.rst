@@ -49,7 +49,8 @@ testbench run (``+test=NAME``) or flow run that covers it. The runs are describe
      - serious
      - A pair that needs more beams than slots is walked in passes, each over the REs of as many beams as there
        are slots.
-     - ``beams``: pairs needing more beams than ``NUM_BEAM_SLOTS``, also in a build with two slots
+     - ``beams``: pairs needing more beams than ``NUM_BEAM_SLOTS`` (two as built); the walker's unit bench at 2, 3,
+       4 and 8 slots
    * - 5
      - Distributed PRB pairs precoded per owner. TS 36.211 section 6.8A.5 assigns a distributed pair's REs
        alternately to ports 107 and 109, whose DMRS every EPDCCH in the pair shares, so per-owner beams are wrong
@@ -125,8 +126,9 @@ testbench run (``+test=NAME``) or flow run that covers it. The runs are describe
        passes, which doubles the mapping time past the 10 us available.
      - serious
      - The walker sends a pair owner by owner, so a pass costs only the REs of its own beams and a pair with more
-       beams than slots is not walked twice. Open: distributed owners are still stepped symbol by symbol, one owner
-       at a time, so regions full of distributed grants map in about 12,700 cycles against 7,000.
+       beams than slots is not walked twice. Each owner's REs form one stream that the walk takes two a cycle,
+       across symbols and from one owner into the next, so a pair of sixteen single-EREG distributed owners costs
+       its REs and no more. All four regions full of distributed grants map in 6,192 cycles.
      - ``beams``: pairs with 5 and 6 beams; ``workload``: the distributed region measured for cycles
    * - R5
      - A beam update takes eight 64-bit writes. Each write changed two antennas at once, so REs after the first
