@@ -5,10 +5,14 @@ BUILD := build/epdcch
 export BUILD_DIR := $(BUILD)
 
 TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
-RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+# RTL paths count from the folder of DESIGN_JSON, so that a copy of another commit can be built.
+RTL_FILES := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl
+OPENROAD_RUN = openroad -exit -no_splash -threads 4
+OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells
 
-.PHONY: ci synth floorplan place ci-flow check-flow check-floorplan check-floorplan-bad equiv clean-flow FORCE
+.PHONY: ci synth floorplan place cts route gds picture views signoff signoff-run ci-flow check-flow check-floorplan \
+	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -22,6 +26,11 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=detail_place
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/eco.odb
+gds: $(BUILD)/final.gds
+picture: doc/layout.png
+views: $(BUILD)/views/epdcch.lef
 
 # The CI flow: through global placement and scan stitching, then the constraint, macro and supply
 # checks, the floorplan check and the equivalence of the stitched netlist with the RTL.
@@ -36,13 +45,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# Each stage's wall time and peak memory go to logs/usage.txt.
+MEASURE := $(if $(wildcard /usr/bin/time),/usr/bin/time -f '%e %M' -o $(BUILD)/logs/usage.new)
+
 define run_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "[$(1)] flow/$(1).tcl"
 	@start=$$(date +%s); \
-	  $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
-	  grep -E '^(synthesis|floorplan|scan swap|scan stitch|Design area|worst slack|tns)' $(BUILD)/logs/$(1).log; \
-	  echo "$(1): $$(( $$(date +%s) - start )) s"
+	  $(MEASURE) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
+	  grep -E '^(synthesis|floorplan|pdn|scan swap|scan stitch|port buffers|cts|detail route|eco|Design area|worst slack|tns)' $(BUILD)/logs/$(1).log; \
+	  if [ -f $(BUILD)/logs/usage.new ]; then \
+	    read seconds kilobytes < $(BUILD)/logs/usage.new; rm -f $(BUILD)/logs/usage.new; \
+	    echo "$(1) $$seconds s $$(( kilobytes / 1024 )) MB" | tee -a $(BUILD)/logs/usage.txt; \
+	  else echo "$(1): $$(( $$(date +%s) - start )) s"; fi
 endef
 
 # SYNTHESIS
@@ -62,15 +77,68 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v constraints/func.sdc
 $(BUILD)/pdn.sum: $(BUILD)/floorplan.odb
 $(BUILD)/scan_swap.sum: $(BUILD)/pdn.odb
-$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb constraints/func.sdc
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb constraints/func.sdc flow/port_buffers.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb
-$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb constraints/func.sdc
+$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb constraints/func.sdc flow/port_buffers.tcl
+
+# From the clock tree on, both modes are timed at the slow and fast corners.
+MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl
+$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl
+$(BUILD)/global_route.sum: $(BUILD)/cts.odb $(MODE_FILES) flow/port_buffers.tcl
+$(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(MODE_FILES)
+$(BUILD)/eco.sum: $(BUILD)/detail_route.odb $(MODE_FILES) flow/port_buffers.tcl
+$(BUILD)/finish.sum: $(BUILD)/eco.odb
 
 $(BUILD)/%.sum: FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
 
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(call run_stage,$*)
+
+# FINISH, GDS AND PICTURE
+# The finished layout is final.odb with its DEF and a netlist without taps and fillers.
+$(BUILD)/final.odb: $(BUILD)/finish.sum
+	$(call run_stage,finish)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+	@test -f $@
+
+# The kit's cell layouts are merged with the DEF. The SRAMs ship with no layout and stay black boxes.
+$(BUILD)/gds.sum: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py,$(shell klayout -v 2>/dev/null))
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum $(BUILD)/final.def
+	@echo "[gds] flow/gds.py"
+	@python3 flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || { cat $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(BUILD)/logs/gds.log
+
+# The layout tool draws no pictures, so OpenROAD draws the routed layout from the DEF. The committed
+# copy is cut to 48 colours, which keeps it near 150 kB.
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	@echo "[picture] flow/picture.tcl"
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
+	@convert $(BUILD)/layout.png -colors 48 PNG8:$@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# HAND-OFF VIEWS
+# The abstract, a timing view for each corner (each written in a session of its own), parasitics,
+# the netlist, the layout and the constraints, for the level that integrates the block.
+VIEW_CORNERS := SS TT FF
+
+$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(PNR_VERSION))
+
+$(BUILD)/views/epdcch.lef: $(BUILD)/views.sum
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "[views] flow/views.tcl $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(BUILD)/final.v $(BUILD)/views/epdcch.v
+	@cp $(BUILD)/final.gds $(BUILD)/views/epdcch.gds
+	@cp constraints/func.sdc $(BUILD)/views/epdcch_func.sdc
+	@cp constraints/shift.sdc $(BUILD)/views/epdcch_shift.sdc
+	@ls $(BUILD)/views
 
 # CHECKS
 check-flow: $(BUILD)/scan_stitch.odb
@@ -111,6 +179,92 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.sum
 	@touch $@
 
 equiv: $(BUILD)/equiv.pass
+
+# SIGN-OFF
+# Everything from synthesis to GDS, then the sign-off command and the project's own checks. Every
+# step runs even when one before it failed, and the summary names the failures. The sign-off
+# command needs up to 36 GB, so nothing runs beside it.
+SIGNOFF_STEPS := gds signoff-run $(OWN_CHECKS)
+
+signoff:
+	@rm -f $(BUILD)/logs/check-*.log build/signoff/epdcch.log; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "=== summary"; \
+	grep -h -E '^SIGNOFF ' build/signoff/epdcch.log 2>/dev/null | tail -n 1; \
+	grep -h -E ': (PASS|FAIL)' $(BUILD)/logs/check-*.log 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-run: $(BUILD)/final.gds
+	@mkdir -p build/signoff/epdcch
+	@signoff run signoff/epdcch.toml --out build/signoff/epdcch -j 4 > build/signoff/epdcch.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/signoff/epdcch.log | head -60; \
+	  exit $$status
+
+# OWN CHECKS
+# Each prints one PASS or FAIL line with its figure. The -bad targets run the same check on an
+# input under tests/cases that breaks it, and pass only when the check fails there.
+define own_check
+	@mkdir -p $(BUILD)/logs
+	@$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E '^[a-z ]+: (PASS|FAIL)' $(BUILD)/logs/$(1).log || tail -n 10 $(BUILD)/logs/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -qE '^[a-z ]+: FAIL' $(BUILD)/logs/$(1).log; then echo "$(1): FAIL, the check stopped (exit $$status)"; fi; \
+	  exit $$status
+endef
+
+define own_check_bad
+	@mkdir -p build/cases
+	@$(2) > build/cases/$(1).log 2>&1; status=$$?; \
+	  grep -E '^[a-z ]+: (PASS|FAIL)' build/cases/$(1).log || tail -n 10 build/cases/$(1).log; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	  echo "$(1): the check failed, as it must"
+endef
+
+FINAL := DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v BUILD_DIR=$(BUILD)
+
+check-scan-shift: $(BUILD)/final.def $(BUILD)/final.v
+	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
+
+check-scan-shift-bad: $(BUILD)/final.def $(BUILD)/final.v
+	@mkdir -p build/cases
+	@sed -f tests/cases/scan_shift_break.sed $(BUILD)/final.v > build/cases/scan_shift_break.v
+	$(call own_check_bad,$@,DEF=$(BUILD)/final.def NETLIST=build/cases/scan_shift_break.v BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
+
+check-xcheck: $(BUILD)/final.v
+	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/xcheck.tcl)
+
+check-xcheck-bad:
+	$(call own_check_bad,$@,NETLIST=tests/cases/xcheck_unreset.v BUILD_DIR=build/cases tclsh signoff/scripts/xcheck.tcl)
+
+check-clock-tree: $(BUILD)/final.def
+	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/clock_tree.tcl)
+
+check-clock-tree-bad:
+	$(call own_check_bad,$@,DEF=tests/cases/clock_tree_long/case.def CLOCK_TREE_SDC=tests/cases/clock_tree_long/case.sdc BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/clock_tree.tcl)
+
+check-vt-share: $(BUILD)/final.def
+	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/vt_share.tcl)
+
+check-vt-share-bad:
+	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/vt_share.tcl)
+
+check-scan-chains: $(BUILD)/final.def
+	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_chains.tcl)
+
+check-scan-chains-bad:
+	$(call own_check_bad,$@,DEF=tests/cases/scan_chain_faults.def BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_chains.tcl)
+
+check-banned-cells: $(BUILD)/final.def
+	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/banned_cells.tcl)
+
+check-banned-cells-bad:
+	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/banned_cells.tcl)
+
+# Every own check on its bad input.
+check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS))
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -32,12 +32,12 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -max_skew 40 -max_slew 50
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest
-# leaf buffer of the tree that it was on, so that the SRAM is as deep in the tree as the registers
-# around it. The north SRAMs' clock pins lie up to 120 um from the nearest leaf. A buffer at the
-# leaf, driving that wire, clocked them 80 ps after the registers; at the pin, the wire hangs on the
-# stronger net above the leaf and they come 10 to 30 ps after. Leaves behind clock gates are left
-# out.
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net two levels above the
+# nearest leaf buffer of the tree that it was on. The north SRAMs' clock pins lie up to 120 um from
+# the nearest leaf, and that wire costs about a buffer's delay. A buffer at the leaf, driving the
+# wire, clocked them 80 ps after the registers. Fed from the net just above the leaf they still came
+# 10 to 40 ps after the registers and set the insertion (342 of 350 ps at SS); one level higher they
+# fall within the registers' spread. Leaves behind clock gates are left out.
 proc clocks_registers {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -79,11 +79,17 @@ foreach item $sram_clocks {
     if {$nearest eq ""} {
         error "cts: no leaf of $net_name for [[$iterm getInst] getName]"
     }
+    set feed [[$nearest findITerm A] getNet]
+    foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+    }
     set sram [[$iterm getInst] getName]
     set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $sram _]"]
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block "[$buffer getName]_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -98,6 +104,7 @@ foreach item $sram_clocks {
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc
+free_scan_enable
 foreach mode {func shift} {
     set_mode $mode
     set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
@@ -116,6 +123,8 @@ repair_timing -hold -hold_margin 5
 repair_design
 repair_timing -hold -hold_margin 5
 repair_design
+source flow/port_buffers.tcl
+buffer_bare_ports
 
 # LEGAL PLACEMENT
 detailed_placement

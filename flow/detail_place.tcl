@@ -16,6 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
+source flow/port_buffers.tcl
+buffer_bare_ports
+keep_port_buffers
 
 # LEGAL PLACEMENT
 detailed_placement

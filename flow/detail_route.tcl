@@ -15,21 +15,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/detail_route_drc.rpt -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# Where extraction finds an end that the estimates passed, it is repaired and the touched nets
-# routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    global_route -start_incremental
-    repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin 2
-    repair_design
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $reports/detail_route_drc.rpt -verbose 1
-}
-
 # CHECKS
 check_antennas
 set markers 0
@@ -40,8 +25,12 @@ if {[file exists $reports/detail_route_drc.rpt]} {
 }
 puts "detail route: $markers markers left"
 
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build_dir/detail_route.odb
+write_def $build_dir/detail_route.def
+
 # REPORTS
-# Timing on extracted wires; sign-off extracts afresh.
+# Timing on extracted wires; the ECO stage repairs what misses, and sign-off extracts afresh.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 foreach scene $scenes {
     report_clock_latency -corner $scene > $reports/detail_route_latency_$scene.txt
@@ -49,8 +38,7 @@ foreach scene $scenes {
     report_checks -scenes $scene -path_delay min -group_path_count 5 > $reports/detail_route_hold_$scene.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/detail_route_electrical.txt
+report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-
-write_db $build_dir/detail_route.odb

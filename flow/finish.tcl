@@ -3,7 +3,7 @@ source flow/settings.tcl
 foreach file $liberty_files {
     read_liberty $file
 }
-read_db $build_dir/detail_route.odb
+read_db $build_dir/eco.odb
 
 # FILL
 # Every gap in the rows takes a filler of the Vt beside it, so that each n-well runs on to a tap.

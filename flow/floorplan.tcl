@@ -114,8 +114,27 @@ set south_east [list \
     [list [list [lindex $weights 4]] [list [lindex $weights 5]]] \
     [list [list [lindex $weights 6]] [list [lindex $weights 7]]]]
 
+# STACKING GAP
+# Macros stacked in a column, and the backs of neighbouring pairs, keep a gap that holds one wire of
+# the widest layer that the macros block, at its spacing from both, on the M4 grid. Abutted at the
+# M4 grid they stood 0.02 um apart, and the router left markers on M4 at the seam.
+set macro_gap 0.0
+foreach name $macro_masters {
+    foreach box [[$db findMaster $name] getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set clear [expr {([$layer getWidth] + 2 * [$layer getSpacing]) / double($dbu)}]
+        set macro_gap [expr {max($macro_gap, $clear)}]
+    }
+}
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set macro_gap [expr {$m4_pitch * ceil($macro_gap / $m4_pitch - 1e-6)}]
+puts [format "floorplan: stacked macros and the backs of pairs %.3f um apart" $macro_gap]
+
 proc column_height {column} {
-    set height 0.0
+    set height [expr {$::macro_gap * ([llength $column] - 1)}]
     foreach inst $column {
         set height [expr {$height + [height_of $inst]}]
     }
@@ -128,7 +147,7 @@ proc pair_channel {pair} {
 }
 proc pair_width {pair} {
     lassign $pair west east
-    return [expr {[width_of [lindex $west 0]] + [width_of [lindex $east 0]] + [pair_channel $pair]}]
+    return [expr {[width_of [lindex $west 0]] + [width_of [lindex $east 0]] + [pair_channel $pair] + $::macro_gap}]
 }
 proc group_width {pairs} {
     set width 0.0
@@ -174,6 +193,9 @@ proc place_group {pairs x_start side} {
     upvar core_x0 core_x0 core_y0 core_y0 core_y1 core_y1 channels channels
     set x $x_start
     foreach pair $pairs {
+        if {$x > $x_start} {
+            set x [expr {$x + $::macro_gap}]
+        }
         lassign $pair west east
         set channel [pair_channel $pair]
         foreach column [list $west $east] orient {MY R0} {
@@ -182,11 +204,12 @@ proc place_group {pairs x_start side} {
             foreach inst $column {
                 set height [height_of $inst]
                 if {$side eq "north"} {
-                    set y [expr {0.048 * floor(($y - $height) / 0.048)}]
+                    set y [expr {0.048 * floor(($y - $height) / 0.048 + 1e-6)}]
                     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+                    set y [expr {$y - $::macro_gap}]
                 } else {
                     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-                    set y [expr {0.048 * ceil(($y + $height) / 0.048)}]
+                    set y [expr {0.048 * ceil(($y + $height + $::macro_gap) / 0.048 - 1e-6)}]
                 }
                 $inst setPlacementStatus FIRM
             }
@@ -239,9 +262,11 @@ set band_mid [expr {($band_y0 + $band_y1) / 2}]
 set_io_pin_constraint -pin_names [concat [get_ports dci_*] [get_ports gnt_*]] -region left:$band_mid-$band_y1
 set_io_pin_constraint -pin_names [concat [get_ports cb_*] [get_ports bw_*]] -region left:$band_y0-$band_mid
 set_io_pin_constraint -pin_names [get_ports re_*] -region right:*
+# The centre pins keep a halo's width from the macros beside them, so that no pin shape overhangs one.
 set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n ring_in* ring_out*}] \
-    -region top:$north_west_end-$north_east_x
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$south_west_end-$south_east_x
+    -region top:[expr {$north_west_end + $halo}]-[expr {$north_east_x - $halo}]
+set_io_pin_constraint -pin_names [get_ports scan_*] \
+    -region bottom:[expr {$south_west_end + $halo}]-[expr {$south_east_x - $halo}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.16
 
 # The starting figures stay with the database for the floorplan check.

@@ -14,8 +14,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own next to its pin.
+# Every switching port gets a buffer of its own next to its pin, which later repair must not take
+# out.
+source flow/port_buffers.tcl
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_bare_ports
+keep_port_buffers
 
 # The scan stitch builds the scan_en tree by location after placement, so repair leaves that net alone.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]

@@ -29,6 +29,8 @@ repair_timing -hold -hold_margin 10
 repair_design
 repair_timing -hold -hold_margin 10
 repair_design
+source flow/port_buffers.tcl
+buffer_bare_ports
 
 # Repaired cells are legalized and their nets routed again.
 global_route -start_incremental

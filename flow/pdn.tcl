@@ -26,8 +26,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The stock via arrays break the cut spacing on V6 and the M9 wires over V8: both take a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# The stock via arrays put V6 cuts 34 nm apart, where the deck wants 45, and V8 arrays under the
+# M9 straps break the layout's wires: both take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -40,6 +41,60 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# CUT SPACING
+# Every via array of the grid keeps the deck's spacing between its cuts, which the router does not
+# check on supply wires.
+set cut_spacing {V4 0.033 V5 0.033 V6 0.045 V7 0.045 V8 0.057}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set measured {}
+set seen {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[dict exists $seen [$via getName]]} {
+                continue
+            }
+            dict set seen [$via getName] 1
+            set cuts {}
+            foreach via_box [$box getViaBoxes] {
+                if {[[$via_box getTechLayer] getType] eq "CUT"} {
+                    lappend cuts $via_box
+                }
+            }
+            set layer [[[lindex $cuts 0] getTechLayer] getName]
+            if {![dict exists $cut_spacing $layer] || [llength $cuts] < 2} {
+                continue
+            }
+            set least [expr {[dict exists $measured $layer] ? [dict get $measured $layer] : 1e9}]
+            foreach first $cuts {
+                foreach second $cuts {
+                    if {$first eq $second} {
+                        continue
+                    }
+                    set dx [expr {max(0, [$second xMin] - [$first xMax], [$first xMin] - [$second xMax])}]
+                    set dy [expr {max(0, [$second yMin] - [$first yMax], [$first yMin] - [$second yMax])}]
+                    set least [expr {min($least, hypot($dx, $dy) / $dbu)}]
+                }
+            }
+            dict set measured $layer $least
+        }
+    }
+}
+dict for {layer least} $measured {
+    puts [format "pdn: %s cuts %.3f um apart (at least %.3f)" $layer $least [dict get $cut_spacing $layer]]
+    if {$least < [dict get $cut_spacing $layer] - 1e-6} {
+        error "pdn: $layer cuts of the grid stand [format %.3f $least] um apart, under [dict get $cut_spacing $layer]"
+    }
+}
 
 # CHECKS
 # The kit gives M8 and M9 no resistance, which stops the grid analysis, so they take the extraction

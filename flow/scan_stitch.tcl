@@ -44,7 +44,8 @@ proc clock_port {net} {
     }
 }
 
-# What a data pin's net comes from through buffers and inverters alone: a port, a flop, or nothing.
+# What a data pin's net comes from through buffers, delay cells and inverters alone: a port, a
+# flop, or nothing.
 proc data_source {net} {
     while {1} {
         set driver [driver_of $net]
@@ -54,7 +55,7 @@ proc data_source {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match SDF* $master]} {
             return [list flop $inst]
@@ -146,8 +147,10 @@ if {[llength $chains] > $chain_count} {
 }
 
 # STITCHING
-# A chain runs scan_in[i] -> buffer -> SI ... QN -> SI ... QN -> buffer -> scan_out[i]. SDFH has only
-# QN, so every stage inverts the data that it shifts.
+# A chain runs scan_in[i] -> buffer -> SI ... QN -> SI ... QN -> AND scan_en -> buffer -> scan_out[i].
+# SDFH has only QN, so every stage inverts the data that it shifts. The AND holds each scan output
+# low outside shift, as the RTL ties it: otherwise the last flop of a ring_clk chain drives a port
+# that is timed on clk, which sign-off reads as an unlisted crossing.
 proc new_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -189,6 +192,8 @@ proc clear_driver {net} {
     }
 }
 
+set enable_net [[$block findBTerm scan_en] getNet]
+$enable_net setDoNotTouch 0
 set index 0
 set record {}
 foreach chain $chains {
@@ -217,8 +222,15 @@ foreach chain $chains {
         $out_port connect $out_net
     }
     clear_driver $out_net
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+    $gate setLocation {*}[pin_location $out_port]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $shift_net
+    [$gate findITerm B] connect $enable_net
+    set gated_net [new_net "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated_net
     set buffer [port_buffer "scan_out_buffer_$index" [pin_location $out_port]]
-    [$buffer findITerm A] connect $shift_net
+    [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $out_net
 
     lappend record [list $index $port [llength $flops] [lmap flop $flops { $flop getName }]]
@@ -267,8 +279,6 @@ proc enable_pins {net} {
     return $pins
 }
 
-set enable_net [[$block findBTerm scan_en] getNet]
-$enable_net setDoNotTouch 0
 set sinks {}
 foreach iterm [enable_pins $enable_net] {
     if {[$iterm getNet] ne $enable_net} {
@@ -304,6 +314,13 @@ while {[llength $sinks] > 12} {
     set limit 12
     set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
     incr level
+}
+
+# Repair must keep the scan output gates, which no functional path needs.
+foreach inst [$block getInsts] {
+    if {[string match scan_out_gate_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 
 set report [open $build_dir/scan_chains.txt w]

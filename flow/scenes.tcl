@@ -15,6 +15,24 @@ foreach file [concat $slow_libs $fast_libs] {
 set shift_sdc constraints/shift.sdc
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc
+
+# SCAN ENABLE IN SHIFT
+# The timer passes no clock edge through a clock gate whose SE is held at 1, so with scan_en held
+# high the registers behind the gates go untimed in shift, while sign-off times them. In the flow
+# scan_en is left free in shift, and the scan flops' SE pins are held at 1 in its place. Call
+# again after each new reading of the shift constraints.
+set scan_enable_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_enable_pins [get_pins [$inst getName]/SE]
+    }
+}
+proc free_scan_enable {} {
+    set_mode shift
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $::scan_enable_pins
+}
+free_scan_enable
 define_scene func_slow -mode func -liberty $slow_libs
 define_scene func_fast -mode func -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs

@@ -7,7 +7,6 @@ if {[info exists env(BUILD_DIR)]} {
 }
 set design_top epdcch
 set sdc_file constraints/func.sdc
-set_thread_count 4
 
 # KIT VIEWS
 # Setup is judged at SS. Flops and clock cells are LVT, logic LVT and SLVT.

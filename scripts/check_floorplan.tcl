@@ -112,6 +112,38 @@ if {[llength $macros] == 20} {
     fail "[llength $macros] macros, 20 expected"
 }
 
+# Macros that stand side by side or stacked keep room for a wire of every layer that they block,
+# at its spacing from both.
+set clearance 0
+foreach inst $macros {
+    foreach box [[$inst getMaster] getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            set clearance [expr {max($clearance, [$layer getWidth] + 2 * [$layer getSpacing])}]
+        }
+    }
+}
+set closest ""
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set gap [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        if {$gap >= 0 && $gap < $clearance} {
+            fail "macros [$first getName] and [$second getName] stand [microns $gap] um apart, under [microns $clearance]"
+        }
+        if {$gap >= 0 && ($closest eq "" || $gap < $closest)} {
+            set closest $gap
+        }
+    }
+}
+if {$closest ne "" && $closest >= $clearance} {
+    ok "macros at least [microns $closest] um apart (a wire needs [microns $clearance])"
+}
+
 # KEEP-OUTS
 # No row comes within the halo of a macro, nor any standard cell once placement is legal. The
 # channels carry soft blockages.
@@ -298,7 +330,7 @@ proc data_source {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match SDF* $master]} {
             return [list flop $inst]
@@ -308,7 +340,19 @@ proc data_source {net} {
     }
     return {}
 }
-# The scan flops and scan outputs that a shift net feeds, through the buffers and inverter pairs of repair.
+# The scan flops and scan outputs that a shift net feeds, through the buffers and inverter pairs of
+# repair and the AND gates that hold the scan outputs low outside shift.
+proc enable_gate {inst iterm} {
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+            return [expr {[data_source [$other getNet]] eq {port scan_en}}]
+        }
+    }
+    return 0
+}
 proc next_in_chain {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -319,7 +363,7 @@ proc next_in_chain {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] || [enable_gate $inst $iterm]} {
             set found [concat $found [next_in_chain [[$inst findITerm Y] getNet]]]
         }
     }

@@ -1,7 +1,8 @@
 # SCAN CHAIN TRACING
 # Chains are traced in the database from each scan_in port through repeaters to an SI pin, from
 # that flop's QN to the next SI, and so on to a scan_out port. SDFH has only QN, so every flop
-# inverts the data that it shifts, as every inverter on the way does.
+# inverts the data that it shifts, as every inverter on the way does. An AND gate whose other input
+# comes from scan_en passes the chain on in shift.
 
 proc chain_driver {net} {
     foreach iterm [$net getITerms] {
@@ -33,6 +34,18 @@ proc chain_flop {inst} {
     string match SDF* [[$inst getMaster] getName]
 }
 
+proc chain_enable_gate {inst iterm} {
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+            return [expr {[chain_source [$other getNet]] eq {port scan_en}}]
+        }
+    }
+    return 0
+}
+
 # {kind object parity} for each SI pin and scan_out port that a net reaches through repeaters.
 proc chain_loads {net parity} {
     set found {}
@@ -43,7 +56,7 @@ proc chain_loads {net parity} {
         set inst [$iterm getInst]
         if {[chain_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst $parity]
-        } elseif {[chain_repeater $inst]} {
+        } elseif {[chain_repeater $inst] || [chain_enable_gate $inst $iterm]} {
             set output [chain_output $inst]
             if {$output ne "" && [$output getNet] ne "NULL"} {
                 lappend found {*}[chain_loads [$output getNet] [expr {$parity ^ [chain_inverter $inst]}]]

@@ -1,6 +1,9 @@
 source flow/settings.tcl
 
 set def_file [expr {[info exists env(DEF)] ? $env(DEF) : "$build_dir/final.def"}]
+if {[info exists env(CLOCK_TREE_SDC)]} {
+    set sdc_file $env(CLOCK_TREE_SDC)
+}
 set spef_file $build_dir/clock_tree/final.spef
 set clock_name clk
 set corners {SS TT FF}

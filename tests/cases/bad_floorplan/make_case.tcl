@@ -1,6 +1,6 @@
 # A small layout that breaks the floorplan targets on purpose: a 2:1 core with no recorded
-# utilization, two macros mirrored about X, an RE output pin on the west edge, no supply mesh and
-# one scan chain of 401 flops.
+# utilization, two macros mirrored about X and 0.03 um apart, an RE output pin on the west edge, no
+# supply mesh and one scan chain of 401 flops.
 source flow/settings.tcl
 
 foreach file $lef_files {
@@ -33,7 +33,7 @@ link_design bad_floorplan
 initialize_floorplan -site asap7sc7p5t -die_area {0 0 124 64} -core_area {2 2 122 62}
 source $platform/openRoad/make_tracks.tcl
 place_macro -macro_name ram_0 -location {10 10} -orientation MX
-place_macro -macro_name ram_1 -location {40 10} -orientation MX
+place_macro -macro_name ram_1 -location {26.752 10} -orientation MX
 set_io_pin_constraint -pin_names [get_ports re_valid] -region left:*
 set_io_pin_constraint -pin_names [get_ports dci_valid] -region right:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
