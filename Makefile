@@ -198,9 +198,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/final.gds
 	@mkdir -p build/signoff/epdcch
-	@signoff run signoff/epdcch.toml --out build/signoff/epdcch -j 4 > build/signoff/epdcch.log 2>&1; status=$$?; \
+	@signoff run signoff/epdcch.toml --out build/signoff/epdcch -j 4 $(SIGNOFF_FLAGS) > build/signoff/epdcch.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/signoff/epdcch.log | head -60; \
 	  exit $$status
 
