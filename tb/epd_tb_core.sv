@@ -944,6 +944,12 @@ module epd_tb_core (
         enc_list[i].hold = keep_last && int'(enc_list[i].index) == last_index[enc_list[i].carrier];
   endfunction
 
+  function automatic void release_carrier(int t, int carrier);
+    foreach (enc_list[i])
+      if (enc_list[i].t == t && int'(enc_list[i].carrier) == carrier)
+        enc_list[i].hold = 1'b0;
+  endfunction
+
   function automatic void bogus(int carrier, int slot, int index);
     enc_grant e;
     e = new();

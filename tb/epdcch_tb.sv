@@ -1051,6 +1051,56 @@ module epdcch_tb;
     traffic(next_t(t2, 1), 4, 40);
     if (u_core.n_bogus < 3)
       fail("codedbits_cover", "beats for handles without a grant were not taken");
+
+    shared_word_late(next_t(t2, 5));
+  endtask
+
+  // Two level-2 grants of one UE share a pair on each carrier, the first with 90 coded bits, so the second starts in
+  // the upper half of the first one's last buffer word and its first RE shares a beat with the first one's last RE.
+  // Its bits come only once the mapping waits on that beat, one carrier at a time.
+  task automatic shared_word_late(int t);
+    bit [15:0] rnti;
+    int        bits [4];
+    int        mapped_before;
+
+    foreach (cfg[c]) begin
+      cfg[c] = plain_cfg(c);
+      cfg[c].crs_ports = 0;
+      cfg[c].start_symbol = 4;
+    end
+    configure();
+    rnti = rnti_with(0, sub_of(t), 2, 0);
+    for (int c = 0; c < 4; c++)
+      set_context(0, 210 + c, '{rnti: rnti, n_id: $urandom_range(0, 503), distributed: 1'b0,
+                                bitmap: random_bitmap(2), valid: 1'b1});
+    u_ring.quiet();
+
+    u_core.hold(t);
+    for (int c = 0; c < 4; c++) begin
+      u_core.request(c, t, 210 + c, 0, 1, 9 + c);
+      u_core.request(c, t, 210 + c, 0, 1, 9 + c);
+    end
+    u_core.wait_responses();
+    foreach (u_core.grant_log[i])
+      if (10 * int'(u_core.grant_log[i].frame) + int'(u_core.grant_log[i].subframe) == t
+          && u_core.grant_log[i].index == 5'd0)
+        bits[u_core.grant_log[i].carrier] = int'(u_core.grant_log[i].bits);
+    foreach (bits[c])
+      if (bits[c] != 90)
+        fail("codedbits_cover", $sformatf("first grant of carrier %0d has %0d coded bits, not 90", c, bits[c]));
+
+    u_core.release_subframe(t, 1'b1);
+    while (u_core.unheld_left(t) != 0 || u_core.cb_valid)
+      @(negedge clk);
+    mapped_before = u_core.n_mapped;
+    u_core.close(t);
+    for (int c = 0; c < 4; c++) begin
+      u_core.wait_cycles(300);
+      if (u_core.n_mapped != mapped_before)
+        fail("map_before_bits", "subframe reported mapped while the bits of a grant were held back");
+      u_core.release_carrier(t, c);
+    end
+    u_core.wait_mapped();
   endtask
 
   // CONFIGURATION
