@@ -74,11 +74,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 # The scan inputs reach only SI pins, which a low scan_en deselects. They are held at 0 here so that
 # no shift path is timed in this mode.
 set_case_analysis 0 [get_ports scan_in*]
+# Each scan output is gated by scan_en after stitching, so it is held low in this mode and only the
+# shift mode times it.
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# The last flop of each chain still drives its scan output, where only shift data matter. The
-# shift mode times them.
-set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Both resets are asserted asynchronously and reach only their two-flop synchronizers. The wire is
