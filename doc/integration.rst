@@ -76,3 +76,30 @@ Bring-up
 5. Start sending requests; close each subframe, including those without a request, in order.
 
 After a core reset, steps 3 and 5 are repeated: the reset clears every context's valid bit.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to ``build/epdcch/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``epdcch.lef``
+     - abstract with pins and blockages
+   * - ``epdcch_SS.lib``, ``epdcch_TT.lib``, ``epdcch_FF.lib``
+     - timing views, each written in a session with only its own corner loaded
+   * - ``epdcch.spef``
+     - parasitics (the kit has one set of extraction rules for every corner)
+   * - ``epdcch.v``
+     - netlist without taps and fillers
+   * - ``epdcch.gds``
+     - layout, with the SRAMs as empty cells because the kit ships no layout for them
+   * - ``epdcch_func.sdc``, ``epdcch_shift.sdc``
+     - the block's constraints by mode
+
+The timing views are written with ideal drivers on the inputs, so the integrating level adds its own drivers once.
+Paths that touch the SRAMs rest on their typical-only timing views and are estimates. The SDC files source the
+sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival.

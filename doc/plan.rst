@@ -280,3 +280,11 @@ regions are 96 PRB pairs, so 6,336 to 6,912 cycles. Record reads, beam loads and
 the walk to stay within 7,000 cycles. The workload run of the testbench measures this figure from the close to the
 last RE accepted, on all 24 PRB pairs of every carrier at start symbol 1, with localized grants of distinct beams,
 up to four per PRB pair within the 32-grant cap.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a51a25. The design is complete at that commit, every testbench run passes, coverage
+is 99.9% of lines and 99.7% of branches, and the mutant bars are met. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message.
+

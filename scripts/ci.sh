@@ -32,10 +32,10 @@ model_selftest() {
   grep -Eq '^[0-9]+ passed, 0 failed$' build/ci/model_run.txt
 }
 
-# SIGN-OFF: LOCK, DESIGN AND BENCH
-# OPEN (exit 0) is accepted: every failure must then stand in tb/pending or signoff/pending.
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
+# OPEN (exit 0) is accepted: every failure must then stand in signoff/pending.
 signoff_function() {
-  signoff run signoff/epdcch.toml --only lock,design,bench --out build/signoff/ci-function -j 4
+  signoff run signoff/epdcch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 4
 }
 
 # FLOW THROUGH GLOBAL PLACEMENT, CHECKS AND EQUIVALENCE
