@@ -60,7 +60,11 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew or load breaks, 
 # REPAIR ON THE ROUTED DESIGN
 # Only new and resized cells may move: the rest are locked through legalization. Nets whose pins
 # changed or moved lose their wires and are routed again; every other wire stays.
-if {$setup < 0 || $hold < 0 || $rule_breaks > 0 || $bare_ports > 0} {
+# Hold is repaired to 15 ps here. Sign-off times each corner alone, with the port budgets counted from
+# that corner's own mean clock arrival, and read input-port hold paths at FF up to 12 ps worse than
+# the flow's two-corner session did.
+set hold_margin 15
+if {$setup < 0 || $hold < $hold_margin || $rule_breaks > 0 || $bare_ports > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
@@ -69,7 +73,7 @@ if {$setup < 0 || $hold < 0 || $rule_breaks > 0 || $bare_ports > 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin $hold_margin
     repair_design
     buffer_bare_ports
 
