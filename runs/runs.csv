@@ -1,3 +1,10 @@
 run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),cells,notes
 p1,2026-12-22,2ff34aa (RTL) + flow scripts,detail placement,+59.4,0,+29.5,n/a,n/a,24508 (design area),71740,first placement of the full RTL at 900 MHz; SS func; ideal clocks; NUM_BEAM_SLOTS 4
 p2,2026-12-22,b5fd162,detail placement,+71.1,0,+29.5,n/a,n/a,24474 (design area),72242,same flow on the RTL with the slot-free and reset fixes; SS func; ideal clocks
+s1,2026-12-22,a1426b8 / 00392d6,synthesis,n/a,n/a,n/a,n/a,n/a,22668 (cells at 2 slots),77781,streaming walk; NUM_BEAM_SLOTS 2 / 4 / 8 give 77781 / 81111 / 85062 cells; set to 2 (s1-beam-slots.rst)
+r1,2026-12-22,1526be8,GDS,+56.6,0,+8.5,0,0 router markers,n/a,71933,first route by make; sign-off slack; clk 326.2 / 49.9 ps at SS; whole sign-off failed crossings (scan outputs) (r1-first-route.rst)
+r2,2026-12-22,1526be8 + scan outputs gated,GDS,+17.3,0,n/a,0,n/a,n/a,71933,flow figures; clk 341.6 ps at SS on an SRAM pin; SRAM clocks fed a level higher after it (r1-first-route.rst)
+r3,2026-12-22,00392d6,GDS,+55.9,0,+7.6,0,0 router markers,26435 (design area),77781,sign-off slack; clk 307.8 / 35.1 ps at SS (r1-first-route.rst)
+r4,2026-12-22,6fd6cef,whole sign-off,+71.2,0,+5.7,0,0 (DRC pass),14214 (cell area),77724,SIGNOFF FAIL: ir 4.09% on VSS; one unmatched exception; sdc limit items (r4-r5-signoff.rst)
+r5,2026-12-22,af2149b,whole sign-off,+71.9,0,-3.7,0,0 (DRC pass),14050 (cell area),77724,SIGNOFF FAIL: hold at TT and FF on input-port paths; sdc open (limit); ir 1.37%; runs/signoff.csv recorded (r4-r5-signoff.rst)
+r6,2026-12-22,fbd63b3,GDS + sign-off slack/electrical/routing,+71.8,0,+0.6,0,0 router markers,n/a,77724,repair stage holds 15 ps; slack passes at every corner; whole sign-off not run (r4-r5-signoff.rst)
