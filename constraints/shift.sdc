@@ -30,51 +30,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# SCAN PORTS
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# SCHEDULER DCI LINK
-set dci_inputs [get_ports dci_* -filter "direction == input"]
-set_input_delay {*}$outside -max 600 $dci_inputs
-set_input_delay {*}$outside -min 0 $dci_inputs
-set_output_delay {*}$outside -max 550 [get_ports dci_ready]
-set_output_delay {*}$outside -min 0 [get_ports dci_ready]
-
-# SCHEDULER GRANT LINK
-set gnt_outputs [get_ports gnt_* -filter "direction == output"]
-set_output_delay {*}$outside -max 550 $gnt_outputs
-set_output_delay {*}$outside -min 0 $gnt_outputs
-set_input_delay {*}$outside -max 600 [get_ports gnt_ready]
-set_input_delay {*}$outside -min 0 [get_ports gnt_ready]
-
-# CODED BITS FROM THE ENCODER
-set cb_inputs [get_ports cb_* -filter "direction == input"]
-set_input_delay {*}$outside -max 500 $cb_inputs
-set_input_delay {*}$outside -min 0 $cb_inputs
-set_output_delay {*}$outside -max 500 [get_ports cb_ready]
-set_output_delay {*}$outside -min 0 [get_ports cb_ready]
-
-# BEAM-WEIGHT WRITES
-set bw_inputs [get_ports bw_* -filter "direction == input"]
-set_input_delay {*}$outside -max 450 $bw_inputs
-set_input_delay {*}$outside -min 0 $bw_inputs
-set_output_delay {*}$outside -max 450 [get_ports bw_ready]
-set_output_delay {*}$outside -min 0 [get_ports bw_ready]
-
-# RE OUTPUT TO THE FRONT END
-set re_outputs [get_ports re_* -filter "direction == output"]
-set_output_delay {*}$outside -max 390 $re_outputs
-set_output_delay {*}$outside -min 0 $re_outputs
-set_input_delay {*}$outside -max 390 [get_ports re_ready]
-set_input_delay {*}$outside -min 0 [get_ports re_ready]
+# PORT BUDGETS
+# The tester drives and samples every port in shift, so each takes 4 ns of the 10 ns period outside
+# the block, functional ports as well as the scan ports.
+set core_inputs [get_ports {scan_in* dci_* gnt_ready cb_* bw_* re_ready} -filter "direction == input"]
+set core_outputs [get_ports {scan_out* dci_ready gnt_* cb_ready bw_ready re_*} -filter "direction == output"]
+set_input_delay {*}$outside -max 4000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
 
 # CONFIGURATION RING
-set_input_delay {*}$ring_outside -max 8000 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in*]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
-set_output_delay {*}$ring_outside -max 8000 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
 # RESETS

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling: twice the planned 50,000 cells
+cells = 100000                    # twice the requirements' 50,000 cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.5                 # static drop per rail
@@ -89,17 +89,17 @@ output_ns = [0.0, 8.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
-# PORTS, SCAN SHIFT
 [[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
+name = "*"                        # clocks, resets and scan controls in func
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# PORTS, SCAN SHIFT
 [[timing.port]]
-name = "scan_out*"
+name = "*"                        # every port in shift, scan_in and scan_out included: 4 ns of the 10 ns period
 modes = ["shift"]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
@@ -112,3 +112,14 @@ max = 7000
 [[goal]]
 figure = "bench_max_grant_latency"   # uncontended request to grant, FIGURE grant_latency
 max = 10
+
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze: 53% starting utilization of the frozen RTL's cells and macros
+min = 47580                       # 53.5% utilization
+max = 48450                       # 52.5% utilization; the frozen outline measured 48,020.7 um2
+
+[[goal]]
+figure = "die_aspect_ratio"       # a rectangle of about 1.3:1, wider than tall
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
