@@ -9,9 +9,10 @@ TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))[
 RTL_FILES := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl
 OPENROAD_RUN = openroad -exit -no_splash -threads 4
-OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells
+OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
+	check-floorplan-final
 
-.PHONY: ci synth floorplan place cts route gds picture views signoff signoff-run ci-flow check-flow check-floorplan \
+.PHONY: ci synth floorplan place cts route gds picture views timing signoff signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -27,9 +28,9 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=detail_place
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/eco.odb
+route: $(BUILD)/hold.odb
 gds: $(BUILD)/final.gds
-picture: doc/layout.png
+picture: doc/floorplan.png doc/layout.png
 views: $(BUILD)/views/epdcch.lef
 
 # The CI flow: through global placement and scan stitching, then the constraint, macro and supply
@@ -53,7 +54,7 @@ define run_stage
 	@echo "[$(1)] flow/$(1).tcl"
 	@start=$$(date +%s); \
 	  $(MEASURE) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
-	  grep -E '^(synthesis|floorplan|pdn|scan swap|scan stitch|port buffers|cts|detail route|eco|Design area|worst slack|tns)' $(BUILD)/logs/$(1).log; \
+	  grep -E '^(synthesis|floorplan|pdn|scan swap|scan stitch|port buffers|cts|detail route|repair|hold|extract|Design area|worst slack|tns)' $(BUILD)/logs/$(1).log; \
 	  if [ -f $(BUILD)/logs/usage.new ]; then \
 	    read seconds kilobytes < $(BUILD)/logs/usage.new; rm -f $(BUILD)/logs/usage.new; \
 	    echo "$(1) $$seconds s $$(( kilobytes / 1024 )) MB" | tee -a $(BUILD)/logs/usage.txt; \
@@ -86,8 +87,9 @@ MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl
 $(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/global_route.sum: $(BUILD)/cts.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(MODE_FILES)
-$(BUILD)/eco.sum: $(BUILD)/detail_route.odb $(MODE_FILES) flow/port_buffers.tcl
-$(BUILD)/finish.sum: $(BUILD)/eco.odb
+$(BUILD)/repair.sum: $(BUILD)/detail_route.odb $(MODE_FILES) flow/port_buffers.tcl flow/reroute.tcl
+$(BUILD)/hold.sum: $(BUILD)/repair.odb $(MODE_FILES) flow/reroute.tcl
+$(BUILD)/finish.sum: $(BUILD)/hold.odb
 
 $(BUILD)/%.sum: FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
@@ -96,12 +98,44 @@ $(BUILD)/%.odb: $(BUILD)/%.sum
 	$(call run_stage,$*)
 
 # FINISH, GDS AND PICTURE
-# The finished layout is final.odb with its DEF and a netlist without taps and fillers.
-$(BUILD)/final.odb: $(BUILD)/finish.sum
+# The finish stage writes the layout tool's database, the DEF and a netlist without taps and
+# fillers. final.odb, for hand-off and as the start of the kit-update ECO, is OpenROAD's own
+# database, read from the DEF.
+$(BUILD)/finish.odb: $(BUILD)/finish.sum
 	$(call run_stage,finish)
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/finish.odb
 	@test -f $@
+
+$(BUILD)/final_db.sum: $(BUILD)/final.def
+$(BUILD)/final.odb: $(BUILD)/final_db.sum
+	@echo "[final_db] flow/final_db.tcl"
+	@$(OPENROAD_RUN) flow/final_db.tcl > $(BUILD)/logs/final_db.log 2>&1 || { tail -n 20 $(BUILD)/logs/final_db.log; exit 1; }
+
+# FINAL TIMING
+# The wires are extracted once, and each mode and corner is timed in a session of its own, as at
+# sign-off, so that the port budgets count from that corner's own mean clock arrival.
+TIMING_CORNERS := SS TT FF
+TIMING_MODES := func shift
+
+$(BUILD)/extract.sum: $(BUILD)/final.odb
+$(BUILD)/final.spef: $(BUILD)/extract.sum
+	@echo "[extract] flow/extract.tcl"
+	@$(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(BUILD)/logs/extract.log; exit 1; }
+
+$(BUILD)/timing.sum: $(BUILD)/final.spef $(MODE_FILES)
+$(BUILD)/reports/timing.txt: $(BUILD)/timing.sum
+	@mkdir -p $(BUILD)/reports
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner $(PNR_RUN) flow/timing.tcl > $(BUILD)/logs/timing_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  grep -h '^timing:' $(BUILD)/logs/timing_$${mode}_$$corner.log || { tail -n 20 $(BUILD)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done > $@.new
+	@mv $@.new $@
+	@cat $@
+
+timing: $(BUILD)/reports/timing.txt
 
 # The kit's cell layouts are merged with the DEF. The SRAMs ship with no layout and stay black boxes.
 $(BUILD)/gds.sum: $(BUILD)/final.def FORCE
@@ -120,13 +154,22 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	@convert $(BUILD)/layout.png -colors 48 PNG8:$@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
+# Cells shaded by unit, SRAMs by group and ports by edge, drawn from the DEF. The committed copy
+# keeps 128 colours without dithering, so that every legend colour survives, near 60 kB.
+doc/floorplan.png: $(BUILD)/final.def flow/floorplan_picture.py
+	@echo "[picture] flow/floorplan_picture.py"
+	@python3 flow/floorplan_picture.py $(BUILD)/final.def $(BUILD)/floorplan.png > $(BUILD)/logs/floorplan_picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/floorplan_picture.log; exit 1; }
+	@grep -E 'unit|macros' $(BUILD)/logs/floorplan_picture.log
+	@convert $(BUILD)/floorplan.png +dither -colors 128 PNG8:$@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
 # HAND-OFF VIEWS
 # The abstract, a timing view for each corner (each written in a session of its own), parasitics,
 # the netlist, the layout and the constraints, for the level that integrates the block.
 VIEW_CORNERS := SS TT FF
 
-$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(PNR_VERSION))
+$(BUILD)/views.sum: $(BUILD)/finish.odb $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/finish.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(PNR_VERSION))
 
 $(BUILD)/views/epdcch.lef: $(BUILD)/views.sum
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
@@ -264,6 +307,17 @@ check-banned-cells: $(BUILD)/final.def
 
 check-banned-cells-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/banned_cells.tcl)
+
+# The floorplan and scan targets on the finished layout.
+check-floorplan-final: $(BUILD)/finish.odb
+	@mkdir -p $(BUILD)/logs
+	@CHECK_DB=$(BUILD)/finish.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/$@.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan):' $(BUILD)/logs/$@.log; \
+	  if [ $$status -eq 0 ] && grep -q '^check_floorplan: .* meets' $(BUILD)/logs/$@.log; then \
+	    echo "floorplan: PASS, utilization, keep-outs, pin sides, macro orientation, chains and layers" | tee -a $(BUILD)/logs/$@.log; \
+	  else echo "floorplan: FAIL (exit $$status)" | tee -a $(BUILD)/logs/$@.log; exit 1; fi
+
+check-floorplan-final-bad: check-floorplan-bad
 
 # Every own check on its bad input.
 check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS))

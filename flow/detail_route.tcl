@@ -30,7 +30,7 @@ write_db $build_dir/detail_route.odb
 write_def $build_dir/detail_route.def
 
 # REPORTS
-# Timing on extracted wires; the ECO stage repairs what misses, and sign-off extracts afresh.
+# Timing on extracted wires; the repair stage mends what misses, and sign-off extracts afresh.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 foreach scene $scenes {
     report_clock_latency -corner $scene > $reports/detail_route_latency_$scene.txt

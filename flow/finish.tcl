@@ -3,7 +3,7 @@ source flow/settings.tcl
 foreach file $liberty_files {
     read_liberty $file
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/hold.odb
 
 # FILL
 # Every gap in the rows takes a filler of the Vt beside it, so that each n-well runs on to a tap.
@@ -15,8 +15,9 @@ check_placement -verbose
 global_connect
 
 # DATABASE, LAYOUT AND NETLIST
-# Taps and fillers have no logic and stay out of the netlist.
-write_db $build_dir/final.odb
+# Taps and fillers have no logic and stay out of the netlist. The hand-off database final.odb is
+# written from the DEF by OpenROAD itself (flow/final_db.tcl).
+write_db $build_dir/finish.odb
 write_def $build_dir/final.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {

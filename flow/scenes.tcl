@@ -1,13 +1,27 @@
 # CORNERS
 # Setup is judged at SS, hold at SS and FF. The SRAM views are typical only and serve both corners.
-set slow_libs $liberty_files
-set fast_libs [lmap file $liberty_files { string map {_SS_ _FF_} $file }]
+# A stage that sets scene_corners to one corner loads that corner alone, so that the port budgets
+# count from its own mean clock arrival, as at sign-off.
+if {![info exists scene_corners]} {
+    set scene_corners {slow fast}
+}
+set corner_libs [dict create slow $liberty_files fast [lmap file $liberty_files { string map {_SS_ _FF_} $file }]]
 set read_libs {}
-foreach file [concat $slow_libs $fast_libs] {
-    if {$file ni $read_libs} {
-        read_liberty $file
-        lappend read_libs $file
+foreach corner $scene_corners {
+    foreach file [dict get $corner_libs $corner] {
+        if {$file ni $read_libs} {
+            read_liberty $file
+            lappend read_libs $file
+        }
     }
+}
+
+# PARASITICS BEFORE CONSTRAINTS
+# The SDC places its port budgets at the register nearest the mean clock arrival, measured when it
+# is read. A stage on a routed design gives its extraction in scene_parasitics, so that the arrivals
+# are measured with the wires and the chosen register is the one that sign-off chooses.
+if {[info exists scene_parasitics]} {
+    eval $scene_parasitics
 }
 
 # MODES
@@ -33,11 +47,13 @@ proc free_scan_enable {} {
     set_case_analysis 1 $::scan_enable_pins
 }
 free_scan_enable
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-set scenes {func_slow func_fast shift_slow shift_fast}
+set scenes {}
+foreach mode {func shift} {
+    foreach corner $scene_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+        lappend scenes ${mode}_$corner
+    }
+}
 
 # SRAM HOLD MARGIN
 # The SRAM views are typical only, and their clock pins hang off the register tree's leaves, so

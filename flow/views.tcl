@@ -8,7 +8,7 @@ file mkdir $view_dir
 foreach file $liberty_files {
     read_liberty [string map [list _SS_ _${corner}_] $file]
 }
-read_db $build_dir/final.odb
+read_db $build_dir/finish.odb
 
 # CONSTRAINTS
 # The views are written with ideal drivers on the inputs. A driving cell in the SDC would be

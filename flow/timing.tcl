@@ -1,0 +1,24 @@
+source flow/settings.tcl
+
+# One mode and one corner a session, as at sign-off: with one corner loaded, the port budgets count
+# from that corner's own mean clock arrival, and the timing agrees with sign-off's.
+set mode $env(TIMING_MODE)
+set corner $env(TIMING_CORNER)
+set reports $build_dir/reports
+file mkdir $reports
+
+foreach file $liberty_files {
+    read_liberty [string map [list _SS_ _${corner}_] $file]
+}
+read_db $build_dir/finish.odb
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# REPORTS
+set name timing_${mode}_$corner
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $reports/${name}_setup.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $reports/${name}_hold.txt
+report_clock_latency > $reports/${name}_latency.txt
+puts [format "timing: %s %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $mode $corner \
+          [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
