@@ -1,4 +1,4 @@
-lassign $argv top file_list sdc_file out_dir
+lassign $argv top file_list sdc_file out_dir parameters
 file mkdir $out_dir
 
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -34,7 +34,12 @@ foreach line [split [string trim [read [set channel [open $file_list]]]] \n] {
     lappend sources $line
 }
 close $channel
-read_rtl -top $top {*}$sources
+# Parameters of the top come as NAME=VALUE words, for a unit built alone at the block's setting.
+set parameter_options {}
+foreach parameter $parameters {
+    lappend parameter_options -parameter $parameter
+}
+read_rtl -top $top {*}$parameter_options {*}$sources
 
 # SETTINGS
 # Registers pair by name with the RTL for the equivalence and sign-off checks, and each keeps its polarity.
