@@ -12,7 +12,7 @@ OPENROAD_RUN = openroad -exit -no_splash -threads 4
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
 	check-floorplan-final
 
-.PHONY: ci synth floorplan place cts route gds picture views timing signoff signoff-run ci-flow check-flow check-floorplan \
+.PHONY: ci synth unit-sizes floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -72,6 +72,27 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@echo "[synth] tools/synth.tcl"
 	@$(SYNTH_RUN) $(TOP) $(BUILD)/rtl.f constraints/func.sdc $(BUILD) > $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; echo "synth: failed, see $(BUILD)/logs/synth.log"; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth_results.txt
+
+# UNIT SIZES
+# Each unit is synthesized alone with the block's script and constraints, at the block's slot count.
+# Synthesis warns of the constraints' ports that a unit lacks and goes on.
+UNIT_BUILD := build/units
+UNITS := u_hash:epd_hash u_alloc:epd_alloc u_mapper:epd_mapper u_precoder:epd_precoder u_ring:epd_ring \
+	reset_sync:epd_reset_sync
+BEAM_SLOTS := $(shell sed -n 's/^ *parameter int NUM_BEAM_SLOTS *= *\([0-9][0-9]*\).*/\1/p' rtl/epdcch.sv)
+
+unit-sizes: $(BUILD)/synth.v
+	@test -n "$(BEAM_SLOTS)" || { echo "unit-sizes: no NUM_BEAM_SLOTS in rtl/epdcch.sv"; exit 1; }
+	@for pair in $(UNITS); do \
+	  unit=$${pair%%:*}; module=$${pair#*:}; parameters=; \
+	  case $$module in epd_mapper|epd_precoder) parameters=NUM_BEAM_SLOTS=$(BEAM_SLOTS);; esac; \
+	  mkdir -p $(UNIT_BUILD)/$$unit; printf '%s\n' $(RTL_FILES) > $(UNIT_BUILD)/$$unit/rtl.f; \
+	  echo "[unit-sizes] $$unit $$parameters"; \
+	  $(SYNTH_RUN) $$module $(UNIT_BUILD)/$$unit/rtl.f constraints/func.sdc $(UNIT_BUILD)/$$unit "$$parameters" \
+	    > $(UNIT_BUILD)/$$unit/synth.log 2>&1 || { tail -n 30 $(UNIT_BUILD)/$$unit/synth.log; \
+	    echo "unit-sizes: $$unit failed, see $(UNIT_BUILD)/$$unit/synth.log"; exit 1; }; \
+	done
+	python3 scripts/unit_sizes.py $(BUILD) $(UNIT_BUILD) $(DESIGN_JSON)
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database; its stamp covers that database's content.
@@ -183,6 +204,63 @@ $(BUILD)/views/epdcch.lef: $(BUILD)/views.sum
 	@cp constraints/shift.sdc $(BUILD)/views/epdcch_shift.sdc
 	@ls $(BUILD)/views
 
+# KIT-UPDATE ECO
+# The ECO level starts from the frozen routed database and the updated kit. Its stamp covers both
+# (the kit by its manifest) and the scripts, so it runs again when their content changes.
+ECO := build/epdcch_eco
+KIT_UPDATE := build/kit_update
+ECO_RUN = ECO_DIR=$(ECO) FROZEN_DB=$(BUILD)/finish.odb KIT_UPDATE_DIR=$(KIT_UPDATE) $(PNR_RUN)
+
+$(ECO)/eco.sum: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt FORCE
+	$(call stamp,$(BUILD)/finish.odb $(BUILD)/final.def $(KIT_UPDATE)/manifest.txt eco/eco.tcl $(MODE_FILES) flow/port_buffers.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
+
+$(ECO)/eco.odb: $(ECO)/eco.sum
+	@mkdir -p $(ECO)/logs
+	@echo "[eco] eco/eco.tcl"
+	@$(ECO_RUN) eco/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -n 30 $(ECO)/logs/eco.log; echo "eco: failed, see $(ECO)/logs/eco.log"; exit 1; }
+	@grep -E '^(eco|port buffers):' $(ECO)/logs/eco.log
+
+$(ECO)/final.def $(ECO)/final.v: $(ECO)/eco.odb
+	@test -f $@
+
+# Each table times a database on the updated kit, one mode and corner a session. The first
+# session extracts and writes the SPEF that the others read.
+define eco_timing
+	@rm -rf $(2) && mkdir -p $(2)
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  TIMING_DB=$(1) TIMING_DIR=$(2) TIMING_MODE=$$mode TIMING_CORNER=$$corner KIT_UPDATE_DIR=$(KIT_UPDATE) \
+	    $(PNR_RUN) eco/timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 || { tail -n 20 $(2)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(2)/timing.txt
+endef
+
+$(ECO)/before.sum: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt FORCE
+	$(call stamp,$(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt eco/timing.tcl $(MODE_FILES) flow/settings.tcl,$(PNR_VERSION))
+$(ECO)/before/timing.txt: $(ECO)/before.sum
+	$(call eco_timing,$(BUILD)/finish.odb,$(ECO)/before)
+
+$(ECO)/after.sum: $(ECO)/eco.odb FORCE
+	$(call stamp,$(ECO)/eco.odb $(KIT_UPDATE)/manifest.txt eco/timing.tcl $(MODE_FILES) flow/settings.tcl,$(PNR_VERSION))
+$(ECO)/after/timing.txt: $(ECO)/after.sum
+	$(call eco_timing,$(ECO)/eco.odb,$(ECO)/after)
+
+$(ECO)/gds.sum: $(ECO)/final.def FORCE
+	$(call stamp,$(ECO)/final.def flow/gds.py,$(shell klayout -v 2>/dev/null))
+$(ECO)/final.gds: $(ECO)/gds.sum $(ECO)/final.def
+	@echo "[gds] flow/gds.py $(ECO)"
+	@python3 flow/gds.py $(ECO)/final.def $@ > $(ECO)/logs/gds.log 2>&1 || { cat $(ECO)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(ECO)/logs/gds.log
+
+eco: $(ECO)/before/timing.txt $(ECO)/after/timing.txt $(ECO)/final.gds
+
+# The ECO on a copy of the frozen database with banned cells put in: it must leave none.
+eco-banned-case: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt
+	@mkdir -p build/cases/eco_banned
+	@FROZEN_DB=$(BUILD)/finish.odb CASE_DB=build/cases/eco_banned/frozen.odb $(PNR_RUN) tests/cases/eco_banned/make_case.tcl > build/cases/eco_banned/make_case.log 2>&1 || { tail -n 20 build/cases/eco_banned/make_case.log; exit 1; }
+	@ECO_DIR=build/cases/eco_banned FROZEN_DB=build/cases/eco_banned/frozen.odb KIT_UPDATE_DIR=$(KIT_UPDATE) $(PNR_RUN) eco/eco.tcl > build/cases/eco_banned/eco.log 2>&1 || { tail -n 30 build/cases/eco_banned/eco.log; exit 1; }
+	@grep -E '^eco:' build/cases/eco_banned/eco.log
+	@DEF=build/cases/eco_banned/final.def tclsh signoff/scripts/banned_cells.tcl
+
 # CHECKS
 check-flow: $(BUILD)/scan_stitch.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -227,7 +305,7 @@ equiv: $(BUILD)/equiv.pass
 # Everything from synthesis to GDS, then the sign-off command and the project's own checks. Every
 # step runs even when one before it failed, and the summary names the failures. The sign-off
 # command needs up to 36 GB, so nothing runs beside it.
-SIGNOFF_STEPS := gds signoff-run $(OWN_CHECKS)
+SIGNOFF_STEPS := gds timing picture signoff-run $(OWN_CHECKS)
 
 signoff:
 	@rm -f $(BUILD)/logs/check-*.log build/signoff/epdcch.log; failed=""; \

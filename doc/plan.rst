@@ -225,12 +225,90 @@ skew and 5% OCV on the rest.
 Size
 ----
 
-The size parameter is ``NUM_BEAM_SLOTS``, the beams held in the precoder's register file, planned at 4 and
-accepted from 2 to 8. It is set from the measured cell count so that the block comes nearest 50,000 cells. With
-the streaming walk the block synthesizes to 77,781 cells at 2 slots, 81,111 at 4 and 85,062 at 8, so it is set to 2.
-Every cell count is above the plan's 50,000, and the choice does not cost throughput, because a pair that needs
-more beams than slots is walked in passes over the owners' own REs: the workload maps in 6,113 cycles at 2 slots
-against 6,048 at 4. The counts and the choice are recorded in ``runs/``.
+The size parameter is ``NUM_BEAM_SLOTS``, the beams held in the precoder's register file, accepted from 2 to 8. It is
+set to 2, the setting nearest the first estimate of 50,000 cells. The counts at 2, 4 and 8 slots are in the run
+record "Run s1: streaming walk and the beam-slot count" (section Beam slots). The choice does not cost throughput,
+because a pair that needs more beams than slots is walked in passes over the owners' own REs, and the workload maps
+in 6,113 cycles at 2 slots against 6,048 at 4.
+
+We measured each unit at the first synthesis of the frozen RTL (commit 2a51a25). ``make unit-sizes`` synthesizes
+every unit alone with the block's script, libraries, dont-use list and constraints, at the block's parameters.
+Cells and area are of standard cells, without the 20 memories (11,738.5 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (cells)
+     - Cells
+     - Registers
+     - Inverters after a flop
+     - Cell area (um2)
+   * - ``u_hash``
+     - 2,500
+     - 2,250
+     - 377
+     - 177
+     - 275.6
+   * - ``u_alloc``
+     - 15,000
+     - 22,596
+     - 6,465
+     - 1,482
+     - 3,250.1
+   * - ``u_mapper``
+     - 7,500
+     - 17,772
+     - 3,252
+     - 836
+     - 2,152.8
+   * - ``u_precoder``
+     - 21,000
+     - 30,244
+     - 7,710
+     - 5,035
+     - 4,499.7
+   * - ``u_ring``
+     - 4,000
+     - 4,305
+     - 1,833
+     - 1,729
+     - 677.3
+   * - ``u_core_reset``, ``u_ring_reset``
+     -
+     - 10
+     - 4
+     - 4
+     - 1.4
+   * - Sum of units
+     - 50,000
+     - 77,177
+     - 19,641
+     - 9,263
+     - 10,856.9
+   * - Flat block
+     -
+     - 77,724
+     - 19,633
+     - 8,147
+     - 10,930.6
+
+The flat block has 547 cells (0.7%) more than its units together. The top adds 64 tie cells on the scan outputs,
+and the block times the paths between units, which a unit alone leaves untimed and builds for area.
+
+The planned size is therefore about 78,000 cells at ``NUM_BEAM_SLOTS`` = 2. The hash and ring units are near their
+estimates, and almost all of the excess of 27,700 cells lies in the precoder, the mapper and the allocator.
+
+* Every register is a flop with only an inverted output. The kit's flops that have a scan twin (DFFHQN, which
+  becomes the scan flop SDFHx1 in the layout) all lack a true output, and registers keep their polarity. In the
+  flat block 8,147 inverters follow a flop directly, and flops and these inverters make 36% of the cells.
+* The precoder holds 7,710 registers, 2,120 of them in the two-entry RE output buffer, with an inverter after 5,035.
+  Its 4,548 full adders also give only an inverted sum and carry, and most of its other 2,559 inverters follow
+  them.
+* The mapper grew with the streaming walk, whose walker is about 14,300 cells, four fifths of the unit (run record
+  "Run s1: streaming walk and the beam-slot count", section Fix).
+* The allocator holds 6,465 registers, 3,072 of them in the occupancy banks (two of 384 bits per carrier), with an
+  inverter after 1,482.
 
 Floorplan
 ---------
