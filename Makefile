@@ -12,7 +12,7 @@ OPENROAD_RUN = openroad -exit -no_splash -threads 4
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
 	check-floorplan-final
 
-.PHONY: ci synth unit-sizes floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-run ci-flow check-flow check-floorplan \
+.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -397,8 +397,36 @@ check-floorplan-final: $(BUILD)/finish.odb
 
 check-floorplan-final-bad: check-floorplan-bad
 
+# KIT UPDATE
+# The updated kit is written from the installed one into build/kit_update: Liberty without the
+# banned cells, and the RC files with M2 to M5 capacitance raised by 10%.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+	AO_$(vt)_$(corner)_nldm_211120.lib.gz OA_$(vt)_$(corner)_nldm_211120.lib.gz SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz SEQ_$(vt)_$(corner)_nldm_220123.lib))
+KIT_SOURCES := $(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,$(KIT_LIBS)) $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl \
+	$(KIT)/lef/asap7_tech_1x_201209.lef
+
+kit-update: $(KIT_UPDATE)/manifest.txt
+
+$(KIT_UPDATE)/sources.sum: FORCE
+	$(call stamp,eco/kit_update.py $(KIT_SOURCES),$(shell python3 --version))
+
+$(KIT_UPDATE)/manifest.txt: $(KIT_UPDATE)/sources.sum
+	@echo "[kit-update] eco/kit_update.py"
+	@python3 eco/kit_update.py $(KIT_UPDATE) > $(KIT_UPDATE)/kit_update.log 2>&1 || { tail -n 5 $(KIT_UPDATE)/kit_update.log; exit 1; }
+	@grep '^kit update:' $(KIT_UPDATE)/kit_update.log
+
+check-kit-update: $(KIT_UPDATE)/manifest.txt
+	$(call own_check,$@,python3 eco/kit_compare.py $(KIT) $(KIT_UPDATE))
+
+check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
+	@mkdir -p build/cases
+	@python3 tests/cases/kit_update_bad/make_case.py $(KIT_UPDATE) build/cases/kit_update_bad > build/cases/kit_update_bad.log 2>&1 || { cat build/cases/kit_update_bad.log; exit 1; }
+	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
+
 # Every own check on its bad input.
-check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS))
+check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad
 
 clean-flow:
 	rm -rf $(BUILD)
