@@ -12,6 +12,25 @@ set corners {SS TT FF}
 set max_insertion 350.0
 set max_skew 80.0
 
+# UPDATED KIT
+# With KIT_UPDATE_DIR set, as for the ECO level, the cells are timed on the updated Liberty and the
+# layout is extracted with the updated rules. The update holds no SRAM views, so those stay the kit's.
+set cell_lib_dir $lib_dir
+set rc_dir $platform
+set corner_suffix ""
+if {[info exists env(KIT_UPDATE_DIR)]} {
+    foreach file {lib setRC.tcl rcx_patterns.rules tech.lef} {
+        if {![file exists $env(KIT_UPDATE_DIR)/$file]} {
+            puts "clock tree: FAIL, no $env(KIT_UPDATE_DIR)/$file"
+            exit 1
+        }
+    }
+    set cell_lib_dir $env(KIT_UPDATE_DIR)/lib
+    set rc_dir $env(KIT_UPDATE_DIR)
+    set corner_suffix _update
+    lset lef_files 0 $env(KIT_UPDATE_DIR)/tech.lef
+}
+
 foreach file $lef_files {
     read_lef $file
 }
@@ -21,7 +40,7 @@ foreach file $lef_files {
 # session extracted. A sink's arrival is taken midway between its early and late arrival.
 if {[info exists env(CLOCK_TREE_CORNER)]} {
     set corner $env(CLOCK_TREE_CORNER)
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*VT_${corner}_nldm_*.lib*]] {
+    foreach file [lsort [glob $cell_lib_dir/asap7sc7p5t_*VT_${corner}_nldm_*.lib*]] {
         if {![string match *FAKE* $file] && ![string match *_RVT_* $file]} {
             read_liberty $file
         }
@@ -67,10 +86,10 @@ if {$clock_net eq "NULL" || [$clock_net getWire] eq "NULL"} {
     puts "clock tree: FAIL, $clock_name is not routed in $def_file"
     exit 1
 }
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 file mkdir [file dirname $spef_file]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules
 write_spef $spef_file
 
 # CORNERS
@@ -93,7 +112,7 @@ foreach corner $corners {
         incr failures
     }
     puts [format "clock tree: %s %s, %d sinks, insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f), latest %s" \
-              $corner $verdict $sinks $insertion $max_insertion $skew $max_skew $latest_pin]
+              $corner$corner_suffix $verdict $sinks $insertion $max_insertion $skew $max_skew $latest_pin]
 }
 if {$failures} {
     puts "clock tree: FAIL, $clock_name over its limits at $failures of [llength $corners] corners"

@@ -38,6 +38,9 @@ if {![llength $chains]} {
 }
 
 # CELL MODELS
+# With KIT_UPDATE_DIR set, as for the ECO level, the cells come from the updated Liberty, so that a cell
+# which the update removed leaves the testbench unbuilt.
+set cell_lib_dir [expr {[info exists env(KIT_UPDATE_DIR)] ? "$env(KIT_UPDATE_DIR)/lib" : $lib_dir}]
 set clock_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -45,7 +48,7 @@ foreach inst [$block getInsts] {
         lappend clock_gates $master
     }
 }
-set models [write_cell_models $work $lib_dir $clock_gates]
+set models [write_cell_models $work $cell_lib_dir $clock_gates]
 
 # TESTBENCH
 # Both clocks run in phase with scan_en high and every other input low. A random pattern goes into
