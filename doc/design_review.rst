@@ -144,3 +144,55 @@ testbench run (``+test=NAME``) or flow run that covers it. The runs are describe
      - A lookup never takes a stored hash value that belongs to another subframe: the stored state is tagged with
        its subframe, and a context that becomes usable is brought up to every subframe open at that moment.
      - ``hash``: a context write that overlaps the opening of a subframe
+
+Kit update and the changed limits
+---------------------------------
+
+The kit-update plan and both limits files were reviewed once more against the requirements, the plan and the
+sign-off documentation, before the ECO work began. The catch-all port entries for the clocks, resets and scan
+controls in functional mode, and for every port in shift mode, were found to bind as intended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO corners fixed only the extraction rules. A configuration that gave ``SS_update`` the installed kit's
+       Liberty would time banned cells and pass with them in the database.
+     - serious
+     - The Liberty of each updated corner is locked to the folder that the kit-update script writes, which holds
+       no banned cell.
+     - sign-off of ``epdcch_eco`` at ``SS_update``, ``TT_update`` and ``FF_update``; the own banned-instance
+       check, which fails on ``tests/cases/kit_update_cells.def``; the kit comparison, which fails on
+       ``tests/cases/kit_update_bad``
+   * - E2
+     - The frozen table kept ports, pins and outline but not the macros, so an ECO that moved one weight memory by
+       2 um passed.
+     - serious
+     - The frozen start is locked to the frozen routed database. Placement is not kept, since the ECO may move
+       standard cells, and an own script compares the place and orientation of every macro with that database.
+     - own macro comparison on the ECO layout, which fails on its moved-macro case
+   * - E3
+     - No locked bound holds the insertion delay and skew, and the added wire capacitance can push the core clock's
+       insertion past 350 ps.
+     - serious
+     - No change to the limits, because the sign-off clock figures are mean arrivals over both clocks. The own
+       clock-tree script bounds ``clk`` insertion at 350 ps and skew at 80 ps at every corner of both levels.
+     - own clock-tree check at SS, TT and FF of ``epdcch`` and at the three updated corners of ``epdcch_eco``
+   * - E4
+     - ``cells = 100000`` read as a ceiling, while the size check allows 1.5 times the setting.
+     - moderate
+     - The comment in the limits now says so. The value stays at twice the requirements' estimate.
+     - ``size`` in every whole sign-off run
+   * - E5
+     - The window on die area let a square outline, or one of 1.6:1, of the same area pass.
+     - serious
+     - A goal holds the width over height between 1.25 and 1.35, and the area window is narrowed to 52.5% to
+       53.5% utilization of the frozen RTL's cells and macros.
+     - ``goals`` in every whole sign-off run
+
