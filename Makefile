@@ -11,9 +11,16 @@ FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl
 OPENROAD_RUN = openroad -exit -no_splash -threads 4
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
 	check-floorplan-final
+ECO_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
+	check-macro-places
 
-.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-run ci-flow check-flow check-floorplan \
-	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+# The level that the own checks and the sign-off judge: epdcch, or LEVEL=epdcch_eco on the updated kit.
+LEVEL ?= epdcch
+LEVEL_BUILD = build/$(LEVEL)
+
+.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
+	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+	check-macro-places check-macro-places-bad
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -251,7 +258,7 @@ $(ECO)/final.gds: $(ECO)/gds.sum $(ECO)/final.def
 	@python3 flow/gds.py $(ECO)/final.def $@ > $(ECO)/logs/gds.log 2>&1 || { cat $(ECO)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(ECO)/logs/gds.log
 
-eco: $(ECO)/before/timing.txt $(ECO)/after/timing.txt $(ECO)/final.gds
+eco: $(ECO)/before/timing.txt $(ECO)/after/timing.txt $(ECO)/final.gds $(BUILD)/final.odb
 
 # The ECO on a copy of the frozen database with banned cells put in: it must leave none.
 eco-banned-case: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt
@@ -306,35 +313,51 @@ equiv: $(BUILD)/equiv.pass
 # step runs even when one before it failed, and the summary names the failures. The sign-off
 # command needs up to 36 GB, so nothing runs beside it.
 SIGNOFF_STEPS := gds timing picture signoff-run $(OWN_CHECKS)
+ifeq ($(LEVEL),epdcch_eco)
+SIGNOFF_STEPS := check-kit-update eco signoff-run $(ECO_CHECKS)
+endif
 
+# Both levels, the frozen one first and the ECO on its result. Every step runs even when one before it
+# failed, and each level ends on its own summary.
 signoff:
-	@rm -f $(BUILD)/logs/check-*.log build/signoff/epdcch.log; failed=""; \
+	@failed=""; \
+	for level in epdcch epdcch_eco; do \
+	  echo "##### $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	echo "##### summary"; \
+	for level in epdcch epdcch_eco; do grep -h -E '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -n 1; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
+	echo "signoff: both levels passed every step"
+
+signoff-level:
+	@rm -f $(LEVEL_BUILD)/logs/check-*.log build/signoff/$(LEVEL).log; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "=== summary"; \
-	grep -h -E '^SIGNOFF ' build/signoff/epdcch.log 2>/dev/null | tail -n 1; \
-	grep -h -E ': (PASS|FAIL)' $(BUILD)/logs/check-*.log 2>/dev/null; \
+	grep -h -E '^SIGNOFF ' build/signoff/$(LEVEL).log 2>/dev/null | tail -n 1; \
+	grep -h -E ': (PASS|FAIL)' $(LEVEL_BUILD)/logs/check-*.log 2>/dev/null; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-run: $(BUILD)/final.gds
-	@mkdir -p build/signoff/epdcch
-	@signoff run signoff/epdcch.toml --out build/signoff/epdcch -j 4 $(SIGNOFF_FLAGS) > build/signoff/epdcch.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/signoff/epdcch.log | head -60; \
+signoff-run: $(LEVEL_BUILD)/final.gds
+	@mkdir -p build/signoff/$(LEVEL)
+	@signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) -j 4 $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/signoff/$(LEVEL).log | head -60; \
 	  exit $$status
 
 # OWN CHECKS
 # Each prints one PASS or FAIL line with its figure. The -bad targets run the same check on an
 # input under tests/cases that breaks it, and pass only when the check fails there.
 define own_check
-	@mkdir -p $(BUILD)/logs
-	@$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	  grep -E '^[a-z ]+: (PASS|FAIL)' $(BUILD)/logs/$(1).log || tail -n 10 $(BUILD)/logs/$(1).log; \
-	  if [ $$status -ne 0 ] && ! grep -qE '^[a-z ]+: FAIL' $(BUILD)/logs/$(1).log; then echo "$(1): FAIL, the check stopped (exit $$status)"; fi; \
+	@mkdir -p $(LEVEL_BUILD)/logs
+	@$(2) > $(LEVEL_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E '^[a-z ]+: (PASS|FAIL)' $(LEVEL_BUILD)/logs/$(1).log || tail -n 10 $(LEVEL_BUILD)/logs/$(1).log; \
+	  if [ $$status -ne 0 ] && ! grep -qE '^[a-z ]+: FAIL' $(LEVEL_BUILD)/logs/$(1).log; then echo "$(1): FAIL, the check stopped (exit $$status)"; fi; \
 	  exit $$status
 endef
 
@@ -346,9 +369,11 @@ define own_check_bad
 	  echo "$(1): the check failed, as it must"
 endef
 
-FINAL := DEF=$(BUILD)/final.def NETLIST=$(BUILD)/final.v BUILD_DIR=$(BUILD)
+# The ECO level's layout is timed and simulated with the updated kit.
+FINAL = DEF=$(LEVEL_BUILD)/final.def NETLIST=$(LEVEL_BUILD)/final.v BUILD_DIR=$(LEVEL_BUILD) \
+	$(if $(filter epdcch_eco,$(LEVEL)),KIT_UPDATE_DIR=$(KIT_UPDATE))
 
-check-scan-shift: $(BUILD)/final.def $(BUILD)/final.v
+check-scan-shift: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.v
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
 
 check-scan-shift-bad: $(BUILD)/final.def $(BUILD)/final.v
@@ -356,35 +381,46 @@ check-scan-shift-bad: $(BUILD)/final.def $(BUILD)/final.v
 	@sed -f tests/cases/scan_shift_break.sed $(BUILD)/final.v > build/cases/scan_shift_break.v
 	$(call own_check_bad,$@,DEF=$(BUILD)/final.def NETLIST=build/cases/scan_shift_break.v BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
 
-check-xcheck: $(BUILD)/final.v
+check-xcheck: $(LEVEL_BUILD)/final.v
 	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/xcheck.tcl)
 
 check-xcheck-bad:
 	$(call own_check_bad,$@,NETLIST=tests/cases/xcheck_unreset.v BUILD_DIR=build/cases tclsh signoff/scripts/xcheck.tcl)
 
-check-clock-tree: $(BUILD)/final.def
+check-clock-tree: $(LEVEL_BUILD)/final.def
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/clock_tree.tcl)
 
 check-clock-tree-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/clock_tree_long/case.def CLOCK_TREE_SDC=tests/cases/clock_tree_long/case.sdc BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/clock_tree.tcl)
 
-check-vt-share: $(BUILD)/final.def
+check-vt-share: $(LEVEL_BUILD)/final.def
 	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/vt_share.tcl)
 
 check-vt-share-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/vt_share.tcl)
 
-check-scan-chains: $(BUILD)/final.def
+check-scan-chains: $(LEVEL_BUILD)/final.def
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_chains.tcl)
 
 check-scan-chains-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/scan_chain_faults.def BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_chains.tcl)
 
-check-banned-cells: $(BUILD)/final.def
+check-banned-cells: $(LEVEL_BUILD)/final.def
 	$(call own_check,$@,$(FINAL) tclsh signoff/scripts/banned_cells.tcl)
 
 check-banned-cells-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/banned_cells.tcl)
+
+# Every macro of the ECO layout at its place and orientation in the frozen layout, whose DEF is no
+# prerequisite, so that this check never rebuilds the frozen level.
+check-macro-places: LEVEL_BUILD = $(ECO)
+check-macro-places: $(ECO)/final.def
+	$(call own_check,$@,DEF=$(ECO)/final.def FROZEN_DEF=$(BUILD)/final.def tclsh signoff/scripts/macro_places.tcl)
+
+check-macro-places-bad:
+	@mkdir -p build/cases
+	@awk -f tests/cases/macro_moved.awk $(BUILD)/final.def > build/cases/macro_moved.def
+	$(call own_check_bad,$@,DEF=build/cases/macro_moved.def FROZEN_DEF=$(BUILD)/final.def tclsh signoff/scripts/macro_places.tcl)
 
 # The floorplan and scan targets on the finished layout.
 check-floorplan-final: $(BUILD)/finish.odb
@@ -426,7 +462,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad
+check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad
 
 clean-flow:
 	rm -rf $(BUILD)

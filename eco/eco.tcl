@@ -224,10 +224,10 @@ foreach scene $scenes {
 }
 
 # REPAIR ON THE ROUTED DESIGN
-# Hold is repaired to the frozen flow's 15 ps, at the ends that miss it only: without
+# Hold is repaired to the frozen level's 10 ps at FF, at the ends that miss it only: without
 # -hold_missed_only the repair padded some 2,000 ends that already met it. Cells keep their places
 # in timing repair, so that the clock tree and every wire that no repair needs stay as they are.
-set hold_margin 15
+set hold_margin 10
 repair_design
 repair_timing -setup -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves

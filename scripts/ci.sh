@@ -52,12 +52,23 @@ signoff_early() {
   signoff run signoff/epdcch.toml --early build/epdcch/scan_stitch.def --out build/signoff/ci-early -j 4
 }
 
+# KIT UPDATE AND THE ECO LEVEL'S CONSTRAINTS ON THE PLACED DESIGN
+kit_update() {
+  make kit-update check-kit-update check-kit-update-bad
+}
+
+signoff_early_eco() {
+  signoff run signoff/epdcch_eco.toml --early build/epdcch/scan_stitch.def --out build/signoff/ci-early-eco -j 4
+}
+
 step model_selftest model_selftest
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_pid=$!
 step flow flow
 step floorplan_check_fails_on_bad_case floorplan_check_fails_on_bad_case
 step signoff_early signoff_early
+step kit_update kit_update
+step signoff_early_eco signoff_early_eco
 echo "=== signoff_function"
 if wait $function_pid; then
   passed=$((passed + 1))
