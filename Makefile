@@ -35,10 +35,9 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=detail_place
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/hold.odb
+route: $(BUILD)/repair.odb
 gds: $(BUILD)/final.gds
 picture: doc/floorplan.png doc/layout.png
-views: $(BUILD)/views/epdcch.lef
 
 # The CI flow: through global placement and scan stitching, then the constraint, macro and supply
 # checks, the floorplan check and the equivalence of the stitched netlist with the RTL.
@@ -115,9 +114,9 @@ MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl
 $(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/global_route.sum: $(BUILD)/cts.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(MODE_FILES)
-$(BUILD)/repair.sum: $(BUILD)/detail_route.odb $(MODE_FILES) flow/port_buffers.tcl flow/reroute.tcl
-$(BUILD)/hold.sum: $(BUILD)/repair.odb $(MODE_FILES) flow/reroute.tcl
-$(BUILD)/finish.sum: $(BUILD)/hold.odb
+$(BUILD)/repair.sum: $(BUILD)/hold.odb $(MODE_FILES) flow/port_buffers.tcl flow/reroute.tcl
+$(BUILD)/hold.sum: $(BUILD)/detail_route.odb $(MODE_FILES) flow/reroute.tcl
+$(BUILD)/finish.sum: $(BUILD)/repair.odb
 
 $(BUILD)/%.sum: FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/$*.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
@@ -192,24 +191,71 @@ doc/floorplan.png: $(BUILD)/final.def flow/floorplan_picture.py
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
 # HAND-OFF VIEWS
-# The abstract, a timing view for each corner (each written in a session of its own), parasitics,
-# the netlist, the layout and the constraints, for the level that integrates the block.
+# Both levels, the frozen one first. The files in each views folder are named after the level, and
+# the cell in every one of them is epdcch, so that the integrating level takes either level by its
+# file names alone.
+views:
+	@for level in epdcch epdcch_eco; do \
+	  $(MAKE) --no-print-directory views-level LEVEL=$$level || exit 1; \
+	done
+
+.PHONY: views-level
+
+# The abstract, a timing view for each corner of the level's kit, each written in a session of its
+# own, and the parasitics of each corner. The kit has one set of extraction rules, so every corner
+# takes the same extraction, the one that sign-off makes.
+VIEW_DIR = $(LEVEL_BUILD)/views
+VIEW_MODES := func shift
+ifeq ($(LEVEL),epdcch_eco)
+VIEW_CORNERS := SS_update TT_update FF_update
+VIEW_DB = $(LEVEL_BUILD)/eco.odb
+VIEW_SOURCE = $(LEVEL_BUILD)/final.def
+VIEW_KIT = $(KIT_UPDATE)/manifest.txt
+VIEW_RUN = KIT_UPDATE_DIR=$(KIT_UPDATE)
+else
 VIEW_CORNERS := SS TT FF
+VIEW_DB = $(LEVEL_BUILD)/finish.odb
+VIEW_SOURCE = $(LEVEL_BUILD)/final.spef
+endif
+VIEW_SPEF = $(VIEW_DIR)/$(LEVEL)_$(firstword $(VIEW_CORNERS)).spef
+VIEW_ENV = BUILD_DIR=$(LEVEL_BUILD) VIEW_NAME=$(LEVEL) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN)
 
-$(BUILD)/views.sum: $(BUILD)/finish.odb $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/finish.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc,$(PNR_VERSION))
+views-level: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).gds $(VIEW_DIR)/$(LEVEL).v \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc)
+	@ls -l $(VIEW_DIR)
 
-$(BUILD)/views/epdcch.lef: $(BUILD)/views.sum
-	@mkdir -p $(BUILD)/views $(BUILD)/logs
+$(LEVEL_BUILD)/views.sum: $(VIEW_DB) $(VIEW_SOURCE) FORCE
+	$(call stamp,$(VIEW_DB) $(VIEW_SOURCE) $(VIEW_KIT) flow/views.tcl $(FLOW_SETTINGS) constraints/func.sdc,$(PNR_VERSION))
+
+# The ECO level's wires are extracted here, by OpenROAD as in the frozen level's final extraction.
+$(VIEW_DIR)/$(LEVEL).lef: $(LEVEL_BUILD)/views.sum
+	@mkdir -p $(VIEW_DIR) $(LEVEL_BUILD)/logs
+	@rm -f $(VIEW_DIR)/$(LEVEL)_*.lib $(VIEW_DIR)/$(LEVEL)_*.spef
+ifeq ($(LEVEL),epdcch_eco)
+	@echo "[views] flow/views.tcl extract"
+	@VIEW_STEP=extract $(VIEW_ENV) $(OPENROAD_RUN) flow/views.tcl > $(LEVEL_BUILD)/logs/views_extract.log 2>&1 || { tail -n 20 $(LEVEL_BUILD)/logs/views_extract.log; exit 1; }
+else
+	@cp $(VIEW_SOURCE) $(VIEW_SPEF)
+endif
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "[views] flow/views.tcl $$corner"; \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  VIEW_STEP=corner VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR_RUN) flow/views.tcl > $(LEVEL_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(LEVEL_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  grep -h '^views:' $(LEVEL_BUILD)/logs/views_$$corner.log; \
+	  test -f $(VIEW_DIR)/$(LEVEL)_$$corner.spef || cp $(VIEW_SPEF) $(VIEW_DIR)/$(LEVEL)_$$corner.spef; \
 	done
-	@cp $(BUILD)/final.v $(BUILD)/views/epdcch.v
-	@cp $(BUILD)/final.gds $(BUILD)/views/epdcch.gds
-	@cp constraints/func.sdc $(BUILD)/views/epdcch_func.sdc
-	@cp constraints/shift.sdc $(BUILD)/views/epdcch_shift.sdc
-	@ls $(BUILD)/views
+	@test -f $@
+
+$(VIEW_DIR)/$(LEVEL).gds: $(LEVEL_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(LEVEL).v: $(LEVEL_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(LEVEL)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # KIT-UPDATE ECO
 # The ECO level starts from the frozen routed database and the updated kit. Its stamp covers both
@@ -422,10 +468,10 @@ check-macro-places-bad:
 	@awk -f tests/cases/macro_moved.awk $(BUILD)/final.def > build/cases/macro_moved.def
 	$(call own_check_bad,$@,DEF=build/cases/macro_moved.def FROZEN_DEF=$(BUILD)/final.def tclsh signoff/scripts/macro_places.tcl)
 
-# The floorplan and scan targets on the finished layout.
-check-floorplan-final: $(BUILD)/finish.odb
+# The floorplan and scan targets on the routed layout, before the fill.
+check-floorplan-final: $(BUILD)/repair.odb
 	@mkdir -p $(BUILD)/logs
-	@CHECK_DB=$(BUILD)/finish.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/$@.log 2>&1; status=$$?; \
+	@CHECK_DB=$(BUILD)/repair.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/$@.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|check_floorplan):' $(BUILD)/logs/$@.log; \
 	  if [ $$status -eq 0 ] && grep -q '^check_floorplan: .* meets' $(BUILD)/logs/$@.log; then \
 	    echo "floorplan: PASS, utilization, keep-outs, pin sides, macro orientation, chains and layers" | tee -a $(BUILD)/logs/$@.log; \

@@ -2,19 +2,143 @@ Integration notes
 =================
 
 These notes are for the SoC team that places four copies of ``epdcch``. The ports, register map and behaviour are
-in the interface specification (``doc/interface.rst``); the floorplan and clocking are in the plan
-(``doc/plan.rst``).
+in the interface specification (section Ports and the sections after it), and the floorplan, clocking and power
+grid are in the plan (sections Floorplan, Clocks, resets and crossings, and Power grid).
+
+We hand the block off at two levels. The frozen level ``epdcch`` is the layout of the frozen RTL on the installed
+kit. The ECO level ``epdcch_eco`` is that layout after the kit-update ECO (plan, section Kit update), checked for
+banned cells, repaired on the updated kit and routed again where it changed. Both levels have the same outline,
+pins, macro places and supply pins, so either one can be placed in the SoC and swapped for the other.
+
+Levels and databases
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Frozen level ``epdcch``
+     - ECO level ``epdcch_eco``
+   * - Kit and corners
+     - installed kit, SS, TT and FF
+     - updated kit in ``build/kit_update`` (``make kit-update``), SS_update, TT_update and FF_update
+   * - Router's database
+     - ``build/epdcch/finish.odb``
+     - ``build/epdcch_eco/eco.odb``
+   * - OpenROAD database
+     - ``build/epdcch/final.odb``, read from the DEF
+     - none kept, the views' extraction reads the DEF
+   * - DEF and netlist
+     - ``build/epdcch/final.def``, ``final.v``
+     - ``build/epdcch_eco/final.def``, ``final.v``
+   * - GDS
+     - ``build/epdcch/final.gds``
+     - ``build/epdcch_eco/final.gds``
+   * - Parasitics
+     - ``build/epdcch/final.spef``
+     - extracted by ``make views`` into the views
+   * - Built by
+     - ``make gds``, ``make build/epdcch/final.odb``, ``make timing``
+     - ``make eco``
+   * - Sign-off
+     - ``make signoff-level``
+     - ``make signoff-level LEVEL=epdcch_eco``
+
+The frozen level stays rebuildable from the frozen RTL. ``make gds`` runs synthesis, every layout stage and the GDS
+merge, and each stage runs again only when the content of its inputs has changed. The ECO level is not a layout of
+its own but a script on the frozen one: ``make eco`` runs ``eco/eco.tcl`` on ``build/epdcch/finish.odb`` with the
+updated kit, so a new frozen layout, a new kit or a changed script redoes it. Its sign-off holds the outline, ports,
+pins and pin order to ``build/epdcch/final.odb``. ``make signoff`` signs off both levels, the frozen one first.
+
+Every parasitic file that we hand off is OpenROAD's extraction, the one that sign-off makes. The router's own
+extraction reads more capacitance, so the SPEF that the ECO's timing tables write
+(``build/epdcch_eco/after/parasitics.spef``) is a flow figure and is not handed off.
+
+Pins
+----
+
+Every pin stands at the edge of the outline, at the same place and on the same layer in both levels. The counts
+are taken from the PINS section of each level's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 12 18
+
+   * - Edge
+     - Pins
+     - Ports
+     - Layers
+     - Span
+   * - west
+     - 237
+     - ``dci_*`` (32), ``gnt_*`` (51), ``cb_*`` (76), ``bw_*`` (78)
+     - M4, M6
+     - y 47.0 to 144.8 um
+   * - east
+     - 1,062
+     - ``re_*``
+     - M4, M6
+     - y 46.5 to 146.8 um
+   * - north
+     - 104
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (50), ``ring_out_*`` (50)
+     - M5, M7
+     - x 106.8 to 130.4 um
+   * - south
+     - 129
+     - ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
+     - M5, M7
+     - x 81.6 to 161.0 um
+
+That makes 1,532 signal pins, every bit of every port. ``VDD`` and ``VSS`` are described under Power.
 
 Clocks and resets
 -----------------
 
 * ``clk`` enters at the north edge centre. Its tree is built to at most 350 ps of insertion with at most 80 ps of
-  skew, and the channel encoder's and front end's trees are balanced to the measured insertion at the shared root.
-  The measured figure is recorded with each routed release in ``runs/``.
+  skew, and the channel encoder's and front end's trees are balanced to the block's insertion at the shared root.
 * ``ring_clk`` is asynchronous to ``clk``. Every crossing inside the block goes through a two-flop synchronizer or
   is qualified by one, and is bounded to one ``clk`` period.
 * ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each is synchronized in its own domain and
   acts from the second edge of that domain's clock.
+
+The insertion is the mean clock arrival at the block's registers, as sign-off measures it. We take it from the
+timing-view sessions of ``make views`` (the ``views:`` lines of ``build/<level>/logs/views_<corner>.log``), on the
+sign-off extraction with the functional constraints. "Behind BUFx2" has the budgets' driver BUFx2_ASAP7_75t_L on
+the clock port, as sign-off times the block, and is the figure that the port budgets count from. "From the pin"
+starts with an ideal edge at the port, as the timing views do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Frozen, behind BUFx2
+     - Frozen, from the pin
+     - ECO, behind BUFx2
+     - ECO, from the pin
+   * - SS
+     - 282.7 ps
+     - 249.2 ps
+     - 284.1 ps
+     - 250.5 ps
+   * - TT
+     - 210.2 ps
+     - 188.2 ps
+     - 211.2 ps
+     - 189.2 ps
+   * - FF
+     - 169.3 ps
+     - 154.1 ps
+     - 170.1 ps
+     - 154.9 ps
+
+The difference between the two columns of a level is the driver's own stage, which the SoC's last clock buffer
+replaces. So the SoC balances the other trees to its own delay up to the ``clk`` pin plus the figure from the pin.
+With the timing views loaded, the clock-tree arcs of ``clk`` give the earliest and latest arrival at the block's
+registers for the slew that the SoC delivers. The ECO level's timing table (``build/epdcch_eco/after/timing.txt``,
+column ``clk_ps``) reads 283.1, 210.1 and 169.0 ps behind BUFx2 on the router's extraction. ``ring_clk`` arrives
+at 197.5, 149.5 and 121.9 ps behind BUFx2 in the frozen level and within 1 ps of that in the ECO level.
 
 Ports and budgets
 -----------------
@@ -61,8 +185,27 @@ with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
 Power
 -----
 
-The block's supply pins are on M9. The SoC feeds them over its own grid. The block's share of the static IR-drop
-budget is 2.5% per rail; the drops of the SoC grid and the block add, so the SoC's own share must leave room for it.
+``VDD`` and ``VSS`` are pins on M9 only. Each has 23 straps 1.6 um wide at a pitch of 10.8 um, running north to
+south from y = 2.15 um to within 2.2 um of the north edge, with ``VSS`` from x = 3.36 um and ``VDD`` from
+x = 6.56 um. The SoC feeds the block over these straps from its own grid, and must reach every one of them.
+
+The static IR-drop requirement is 2.5% per rail for the whole hierarchy, from the SoC's supply to the block's
+cells. The block measured 1.37% (9.6 mV at 0.7 V) at its last sign-off run, fed at its M9 pins (run record "Runs
+r4 and r5: whole sign-off of the frozen RTL", section Run r5). That leaves 1.13% per rail (about 7.9 mV) to the SoC's
+grid up to the block's pins. The block's figure will be refreshed by the next sign-off run of each level.
+
+The SRAMs' views carry no power, so sign-off counts 1.2 mW for each 256x64 memory and 0.7 mW for each other memory.
+The block's power (89.6 mW in that run) and its drop are estimates until the SRAMs have real figures.
+
+What integration keeps
+----------------------
+
+* The outline, 248.4 um by 193.32 um, and every pin at its place and on its layer.
+* The supply straps on M9 at their pitch. The abstract blocks M1 to M9 over the whole outline, so no SoC wire
+  crosses the block.
+* The budgets of the SDC files, the BUFx2_ASAP7_75t_L driver and the 5 fF load that they assume, and the insertion
+  that the SoC's trees are balanced to.
+* Each level with its own kit: the frozen views with the installed kit, and the ECO views with the updated kit.
 
 Bring-up
 --------
@@ -80,26 +223,40 @@ After a core reset, steps 3 and 5 are repeated: the reset clears every context's
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/epdcch/views``:
+``make views`` writes the views of both levels, the frozen one first, to ``build/epdcch/views`` and
+``build/epdcch_eco/views``, and ``make views-level LEVEL=epdcch_eco`` writes one level alone. Every file is named
+after its level (``<level>`` below is ``epdcch`` or ``epdcch_eco``), while the macro in the LEF, the cell in the
+Liberty, the module in the netlist and the design in the SPEF are ``epdcch`` at both levels. The SoC netlist
+therefore instantiates ``epdcch`` either way and takes one level or the other by its file names, and the two sets
+can stand side by side without being confused.
 
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
    * - File
      - Contents
-   * - ``epdcch.lef``
-     - abstract with pins and blockages
-   * - ``epdcch_SS.lib``, ``epdcch_TT.lib``, ``epdcch_FF.lib``
-     - timing views, each written in a session with only its own corner loaded
-   * - ``epdcch.spef``
-     - parasitics (the kit has one set of extraction rules for every corner)
-   * - ``epdcch.v``
+   * - ``<level>.lef``
+     - abstract with pins, supply pins and blockages (the same at both levels)
+   * - ``<level>_<corner>.lib``
+     - timing view of each corner of the level's kit, each written in a session with only that corner loaded
+   * - ``<level>_<corner>.spef``
+     - parasitics of each corner, the same extraction at every corner because the kit has one set of rules
+   * - ``<level>.v``
      - netlist without taps and fillers
-   * - ``epdcch.gds``
+   * - ``<level>.gds``
      - layout, with the SRAMs as empty cells because the kit ships no layout for them
-   * - ``epdcch_func.sdc``, ``epdcch_shift.sdc``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - the block's constraints by mode
 
-The timing views are written with ideal drivers on the inputs, so the integrating level adds its own drivers once.
-Paths that touch the SRAMs rest on their typical-only timing views and are estimates. The SDC files source the
-sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival.
+The corners are SS, TT and FF for the frozen level and SS_update, TT_update and FF_update for the ECO level,
+which takes the updated Liberty with the SRAMs' typical views as the kit ships them. Each library is named after
+its file (``epdcch_SS``, ``epdcch_eco_SS_update``).
+
+* The timing views are of the functional mode. They are written without the SDC's driving cell, so the SoC adds
+  its own drivers once, and every arc has early and late tables over input slew and output load.
+* The views leave out the exceptions with ``-to`` (the bounds between ``clk`` and ``ring_clk``), which can only
+  make them pessimistic.
+* Paths that touch the SRAMs rest on their typical-only timing views and are estimates.
+* The area in the Liberty is the cells' area (25,954 um2), and the outline is the LEF's (48,021 um2).
+* The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival.

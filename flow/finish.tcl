@@ -3,7 +3,7 @@ source flow/settings.tcl
 foreach file $liberty_files {
     read_liberty $file
 }
-read_db $build_dir/hold.odb
+read_db $build_dir/repair.odb
 
 # FILL
 # Every gap in the rows takes a filler of the Vt beside it, so that each n-well runs on to a tap.

@@ -1,11 +1,11 @@
 source flow/settings.tcl
 
-read_db $build_dir/repair.odb
+read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
 
 # FAST CORNER ALONE
 # Hold is repaired at FF, the corner where it is shortest, with the port budgets counted from the
-# FF mean clock arrival as at sign-off.
+# FF mean clock arrival as at sign-off. The repair stage then repairs setup, slew and load at SS.
 set scene_corners fast
 set scene_parasitics {
     source $platform/setRC.tcl
@@ -21,7 +21,7 @@ file mkdir $reports
 
 # REPAIR
 # Every end keeps 10 ps of hold at FF beyond the 8 ps uncertainty. The flow's extraction reads
-# FF hold within 1 ps of sign-off's, so the margin covers the change of wires in the new route.
+# FF hold within 1 ps of sign-off's, so the margin covers the new route and the slew repair at SS.
 set hold_margin 10
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -1,12 +1,13 @@
 source flow/settings.tcl
 
-read_db $build_dir/detail_route.odb
+read_db $build_dir/hold.odb
 set ::clock_tree_built 1
 
 # SLOW CORNER ALONE
-# Setup, slew and load are repaired at SS; the hold stage that follows repairs hold at FF. Each
-# stage loads its corner alone and extracts before it reads the constraints, so that the port
-# budgets count from the register that sign-off chooses.
+# Setup, slew and load are repaired at SS, after the hold stage has repaired hold at FF, so that
+# the slew of its hold buffers at SS is repaired too. Each stage loads its corner alone and
+# extracts before it reads the constraints, so that the port budgets count from the register that
+# sign-off chooses.
 set scene_corners slow
 set scene_parasitics {
     source $platform/setRC.tcl

@@ -78,3 +78,18 @@ foreach mode {func shift} {
     set_mode $mode
     set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
+
+# SLEW LIMIT
+# The kit's Liberty gives 320 ps as its default transition limit, which sign-off applies to every
+# pin. Repair takes only the limits on the pins themselves, so the default is set on the design.
+set max_transition 320
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $max_transition [current_design]
+}
+
+# The extraction is given again once the scenes exist: the first one, made before the constraints,
+# leaves some nets without wire load in the scenes' timing.
+if {[info exists scene_parasitics]} {
+    eval $scene_parasitics
+}

@@ -8,3 +8,6 @@ r3,2026-12-22,00392d6,GDS,+55.9,0,+7.6,0,0 router markers,26435 (design area),77
 r4,2026-12-22,6fd6cef,whole sign-off,+71.2,0,+5.7,0,0 (DRC pass),14214 (cell area),77724,SIGNOFF FAIL: ir 4.09% on VSS; one unmatched exception; sdc limit items (r4-r5-signoff.rst)
 r5,2026-12-22,af2149b,whole sign-off,+71.9,0,-3.7,0,0 (DRC pass),14050 (cell area),77724,SIGNOFF FAIL: hold at TT and FF on input-port paths; sdc open (limit); ir 1.37%; runs/signoff.csv recorded (r4-r5-signoff.rst)
 r6,2026-12-22,fbd63b3,GDS + sign-off slack/electrical/routing,+71.8,0,+0.6,0,0 router markers,n/a,77724,repair stage holds 15 ps; slack passes at every corner; whole sign-off not run (r4-r5-signoff.rst)
+r7,2026-12-22,00ba96b,whole sign-off,+59.8,0,+11.4,0,0 (DRC pass),14214 (cell area),77724,SIGNOFF FAIL on electrical only: 16 pins over the 320 ps slew limit at SS (hold and slew buffers); flow and sign-off hold agree to 0.1 ps; floorplan check read the filled database (r7-hold-and-slew.rst)
+r8a,2026-12-23,00ba96b + hold stage ahead of SS repair,GDS + sign-off electrical/slack,+59.8,0,+11.3,0,0 router markers,n/a,77724,electrical still failed on 22 pins: repair saw neither the library's default slew limit nor wire load on some nets (r7-hold-and-slew.rst)
+r8b,2026-12-23,00ba96b + default slew limit and second extraction,GDS + sign-off electrical/slack,+65.7,0,+11.3,0,0 router markers,n/a,77724,electrical and slack pass; flow reads SS setup 65.6 ps and FF hold 11.3 ps
