@@ -33,6 +33,8 @@ Targets
      - grants 550 ps, RE output 390 ps, each ready the figure of its link's other direction
    * - Ring ports
      - 8 ns on ``ring_clk``
+   * - Port budgets in ``shift``
+     - 4 ns of the 10 ns period on every input and output, scan and functional ports alike
    * - Clock tree of ``clk``
      - insertion at most 350 ps to every sink, memory clock pins included, skew at most 80 ps
    * - Threshold voltages
@@ -217,6 +219,13 @@ Port budgets count from the mean clock arrival at the registers, with driver BUF
 ports are registered at the edge, so an input path is the port's budget plus wire and the flop's setup, and an
 output path is clock-to-output plus wire. ``re_ready`` reaches only the output buffer and one register in its first
 cycle.
+
+In ``shift`` both clocks run at 100 MHz and the tester drives and samples every port, so each input and output gets
+4 ns of the 10 ns period outside the block, whether it is a scan port or a functional one. That leaves 6 ns inside,
+against the few hundred picoseconds that a scan input needs to reach its first flop or a last flop needs to reach
+its scan output through the gate that holds it low outside shift. The functional budgets above are fractions of
+the 1,111 ps period set by the neighbouring blocks, while the shift budget comes from the tester's strobe and is
+the same on every port. Hold in ``shift`` is checked with a minimum delay of 0 on every port, as in ``func``.
 
 After a memory read there are about 680 ps of logic and wire: 1,111 ps less 240 ps of read (218 ps typical with the
 10% derate of a typical-only view), 30 ps of uncertainty, about 30 ps of flop setup, about 60 ps of memory-to-flop
