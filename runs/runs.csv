@@ -11,3 +11,5 @@ r6,2026-12-22,fbd63b3,GDS + sign-off slack/electrical/routing,+71.8,0,+0.6,0,0 r
 r7,2026-12-22,00ba96b,whole sign-off,+59.8,0,+11.4,0,0 (DRC pass),14214 (cell area),77724,SIGNOFF FAIL on electrical only: 16 pins over the 320 ps slew limit at SS (hold and slew buffers); flow and sign-off hold agree to 0.1 ps; floorplan check read the filled database (r7-hold-and-slew.rst)
 r8a,2026-12-23,00ba96b + hold stage ahead of SS repair,GDS + sign-off electrical/slack,+59.8,0,+11.3,0,0 router markers,n/a,77724,electrical still failed on 22 pins: repair saw neither the library's default slew limit nor wire load on some nets (r7-hold-and-slew.rst)
 r8b,2026-12-23,00ba96b + default slew limit and second extraction,GDS + sign-off electrical/slack,+65.7,0,+11.3,0,0 router markers,n/a,77724,electrical and slack pass; flow reads SS setup 65.6 ps and FF hold 11.3 ps
+r8,2026-12-23,f5e2995,whole sign-off of both levels,+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (27 passed) and every own check; runs/signoff.csv recorded (r8-signoff-both-levels.rst)
+e1,2026-12-23,f5e2995,ECO on the r8 frozen database + whole sign-off,+62.2,0,+11.4,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch_eco (28 passed) on the updated kit; 0 banned instances; 0 cells added or resized; every own check passes (e1-kit-update-eco.rst)

@@ -2,16 +2,34 @@ name,figure,value
 epdcch,bench_grant_latency,9
 epdcch,bench_map_cycles,6113
 epdcch,bench_map_cycles_distributed,6192
-epdcch,cell_area_um2,14050.2
+epdcch,cell_area_um2,14158.8
 epdcch,core_area_um2,46131.1
 epdcch,die_area_um2,48020.7
+epdcch,die_aspect_ratio,1.28492
 epdcch,excepted_endpoints,2174
 epdcch,exceptions,11
-epdcch,hold_slack_ns,-0.003734
+epdcch,hold_slack_ns,0.011325
 epdcch,max_delays_ns,1.111
 epdcch,period_ns,1.111
-epdcch,power_mw,89.6085
-epdcch,setup_slack_ns,0.07193
+epdcch,power_mw,89.6373
+epdcch,setup_slack_ns,0.065685
 epdcch,synth_cells,77724
 epdcch,timed_endpoints,84022
-epdcch,wire_length_um,626089
+epdcch,wire_length_um,626499
+epdcch_eco,bench_grant_latency,9
+epdcch_eco,bench_map_cycles,6113
+epdcch_eco,bench_map_cycles_distributed,6192
+epdcch_eco,cell_area_um2,14158.8
+epdcch_eco,core_area_um2,46131.1
+epdcch_eco,die_area_um2,48020.7
+epdcch_eco,die_aspect_ratio,1.28492
+epdcch_eco,excepted_endpoints,2174
+epdcch_eco,exceptions,11
+epdcch_eco,hold_slack_ns,0.011399
+epdcch_eco,max_delays_ns,1.111
+epdcch_eco,period_ns,1.111
+epdcch_eco,power_mw,89.7812
+epdcch_eco,setup_slack_ns,0.062248
+epdcch_eco,synth_cells,77724
+epdcch_eco,timed_endpoints,84022
+epdcch_eco,wire_length_um,626499
