@@ -118,20 +118,20 @@ starts with an ideal edge at the port, as the timing views do.
      - ECO, behind BUFx2
      - ECO, from the pin
    * - SS
-     - 282.7 ps
-     - 249.2 ps
-     - 284.1 ps
-     - 250.5 ps
+     - 282.9 ps
+     - 249.5 ps
+     - 284.4 ps
+     - 250.9 ps
    * - TT
-     - 210.2 ps
-     - 188.2 ps
-     - 211.2 ps
-     - 189.2 ps
+     - 210.4 ps
+     - 188.4 ps
+     - 211.4 ps
+     - 189.4 ps
    * - FF
-     - 169.3 ps
-     - 154.1 ps
-     - 170.1 ps
-     - 154.9 ps
+     - 169.4 ps
+     - 154.3 ps
+     - 170.2 ps
+     - 155.0 ps
 
 The difference between the two columns of a level is the driver's own stage, which the SoC's last clock buffer
 replaces. So the SoC balances the other trees to its own delay up to the ``clk`` pin plus the figure from the pin.
@@ -190,12 +190,13 @@ south from y = 2.15 um to within 2.2 um of the north edge, with ``VSS`` from x =
 x = 6.56 um. The SoC feeds the block over these straps from its own grid, and must reach every one of them.
 
 The static IR-drop requirement is 2.5% per rail for the whole hierarchy, from the SoC's supply to the block's
-cells. The block measured 1.37% (9.6 mV at 0.7 V) at its last sign-off run, fed at its M9 pins (run record "Runs
-r4 and r5: whole sign-off of the frozen RTL", section Run r5). That leaves 1.13% per rail (about 7.9 mV) to the SoC's
-grid up to the block's pins. The block's figure will be refreshed by the next sign-off run of each level.
+cells. The block measured 1.37% (9.6 mV at 0.7 V) at both levels in run r8, fed at its M9 pins (run record "Run r8:
+whole sign-off of both levels", and "Kit-update ECO"). That leaves 1.13% per rail (about 7.9 mV) to the SoC's grid
+up to the block's pins.
 
 The SRAMs' views carry no power, so sign-off counts 1.2 mW for each 256x64 memory and 0.7 mW for each other memory.
-The block's power (89.6 mW in that run) and its drop are estimates until the SRAMs have real figures.
+The block's power (89.6 mW at the frozen level and 89.8 mW at the ECO level in r8) and its drop are estimates until
+the SRAMs have real figures.
 
 What integration keeps
 ----------------------
