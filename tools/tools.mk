@@ -10,6 +10,7 @@ THREADS := 4
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 EQUIV_RUN = bash tools/equiv.sh
+ECO_EQUIV_RUN = bash tools/eco_equiv.sh
 
 # VERSIONS
 # Part of every stage's stamp, so that a new tool redoes the stages it runs.
