@@ -20,7 +20,7 @@ LEVEL_BUILD = build/$(LEVEL)
 
 .PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
-	check-macro-places check-macro-places-bad
+	check-macro-places check-macro-places-bad eco-equiv-bad
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -313,6 +313,15 @@ eco-banned-case: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt
 	@ECO_DIR=build/cases/eco_banned FROZEN_DB=build/cases/eco_banned/frozen.odb KIT_UPDATE_DIR=$(KIT_UPDATE) $(PNR_RUN) eco/eco.tcl > build/cases/eco_banned/eco.log 2>&1 || { tail -n 30 build/cases/eco_banned/eco.log; exit 1; }
 	@grep -E '^eco:' build/cases/eco_banned/eco.log
 	@DEF=build/cases/eco_banned/final.def tclsh signoff/scripts/banned_cells.tcl
+	@$(ECO_EQUIV_RUN) $(TOP) build/cases/eco_banned/equiv $(BUILD)/final.v build/cases/eco_banned/final.v > build/cases/eco_banned/equiv.log 2>&1 || { tail -n 20 build/cases/eco_banned/equiv.log; echo "eco-banned-case: the ECO's netlist differs from the frozen netlist"; exit 1; }
+	@grep -E 'Verdict' build/cases/eco_banned/equiv.log
+
+# The ECO equivalence on the case's netlist with one NAND2 made a NOR2, where it must fail.
+eco-equiv-bad: eco-banned-case
+	@awk -f tests/cases/eco_netlist_changed.awk build/cases/eco_banned/final.v > build/cases/eco_banned/changed.v
+	@if $(ECO_EQUIV_RUN) $(TOP) build/cases/eco_banned/equiv_bad $(BUILD)/final.v build/cases/eco_banned/changed.v > build/cases/eco_banned/equiv_bad.log 2>&1; then \
+	  echo "eco-equiv-bad: a changed netlist passed"; exit 1; fi
+	@grep -E 'suspect|Verdict' build/cases/eco_banned/equiv_bad.log
 
 # CHECKS
 check-flow: $(BUILD)/scan_stitch.odb
@@ -508,7 +517,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad eco-banned-case
+check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad
 
 clean-flow:
 	rm -rf $(BUILD)
