@@ -121,5 +121,20 @@ made by merging a gate with its load, then runs the ECO stage on it. On the layo
    banned cells: PASS, no banned instance among 748579
 
 The flops take their LVT twins in place, and each three-input group becomes an AND3 or OR3 that drives the
-remaining gate. This case was not signed off, and its equivalence with the frozen netlist was checked once, outside make,
-during development of the stage, not by make.
+remaining gate. This case was not signed off.
+
+Since commit e3c73c4 the target also proves the case's ECO netlist equal to the frozen netlist (``final.v`` of the
+frozen level) with the equivalence tool, register by register, with ``scan_en`` free and ``scan_out`` compared.
+Run by ``make eco-equiv-bad`` on the layout of r8 (build of 2026-12-22, unchanged since), which runs the case
+first and then the same proof on a copy of the case's netlist with one NAND2 turned into a NOR2:
+
+.. code-block:: text
+
+   eco: 0 banned instances left
+   banned cells: PASS, no banned instance among 748579
+   Verdict: EQUIVALENT (exit 0): ... register by register ...; boxes, compared at their pins alone: 20
+   diagnosis: suspect: _083489_ (NOR2xp33_ASAP7_75t_L) net _021584_, should be the golden's _021584_
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The proof compared 81,778 points (79,114 register inputs and 1,228 outputs) and took 3 seconds; the changed copy
+fails, so the target fails when the two netlists differ.
