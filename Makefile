@@ -18,7 +18,7 @@ ECO_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share chec
 LEVEL ?= epdcch
 LEVEL_BUILD = build/$(LEVEL)
 
-.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
+.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
 	check-macro-places check-macro-places-bad eco-equiv-bad
 .DELETE_ON_ERROR:
@@ -173,22 +173,39 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum $(BUILD)/final.def
 	@python3 flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || { cat $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(BUILD)/logs/gds.log
 
+# The committed pictures carry no date or time chunks, so that the same layout gives the same bytes.
+PNG_WRITE := convert -define png:exclude-chunks=date,time
+
 # The layout tool draws no pictures, so OpenROAD draws the routed layout from the DEF. The committed
 # copy is cut to 48 colours, which keeps it near 150 kB.
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 	@echo "[picture] flow/picture.tcl"
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
-	@convert $(BUILD)/layout.png -colors 48 PNG8:$@
+	@$(PNG_WRITE) $(BUILD)/layout.png -colors 48 PNG8:$@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
-# Cells shaded by unit, SRAMs by group and ports by edge, drawn from the DEF. The committed copy
-# keeps 128 colours without dithering, so that every legend colour survives, near 60 kB.
-doc/floorplan.png: $(BUILD)/final.def flow/floorplan_picture.py
+# Cells shaded by unit, flow-added cells by kind as the cell account sorts them, SRAMs by group and
+# ports by edge, drawn from the DEF. The committed copy keeps 128 colours without dithering, so that
+# every legend colour survives, near 60 kB.
+doc/floorplan.png: $(BUILD)/final.def $(BUILD)/synth.v flow/floorplan_picture.py scripts/cell_account.py
 	@echo "[picture] flow/floorplan_picture.py"
-	@python3 flow/floorplan_picture.py $(BUILD)/final.def $(BUILD)/floorplan.png > $(BUILD)/logs/floorplan_picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/floorplan_picture.log; exit 1; }
-	@grep -E 'unit|macros' $(BUILD)/logs/floorplan_picture.log
-	@convert $(BUILD)/floorplan.png +dither -colors 128 PNG8:$@
+	@python3 flow/floorplan_picture.py $(BUILD)/final.def $(BUILD)/synth.v $(BUILD)/floorplan.png > $(BUILD)/logs/floorplan_picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/floorplan_picture.log; exit 1; }
+	@grep -E 'unit|macros|cells' $(BUILD)/logs/floorplan_picture.log
+	@$(PNG_WRITE) $(BUILD)/floorplan.png +dither -colors 128 PNG8:$@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# CELL ACCOUNT
+# Every component of the routed DEF by kind, written for the plan. The layout is read as it stands
+# and never rebuilt here. The bad case renames a hold buffer and gives a clock buffer a hold
+# buffer's master, and the account must fail on both.
+cell-account:
+	python3 scripts/cell_account.py --def $(BUILD)/final.def --netlist $(BUILD)/synth.v --out doc/cell_account.inc
+
+cell-account-bad:
+	@mkdir -p build/cases
+	@awk -f tests/cases/cell_account_bad/unknown_cells.awk $(BUILD)/final.def > build/cases/cell_account_bad.def
+	$(call own_check_bad,$@,python3 scripts/cell_account.py --def build/cases/cell_account_bad.def --netlist $(BUILD)/synth.v --out build/cases/cell_account_bad.inc)
+	@grep '^  ' build/cases/$@.log; test "$$(grep -c '^  ' build/cases/$@.log)" = 2 || { echo "$@: the account did not name both cells"; exit 1; }
 
 # HAND-OFF VIEWS
 # Both levels, the frozen one first. The files in each views folder are named after the level, and
@@ -517,7 +534,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad
+check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -319,6 +319,33 @@ estimates, and almost all of the excess of 27,700 cells lies in the precoder, th
 * The allocator holds 6,465 registers, 3,072 of them in the occupancy banks (two of 384 bits per carrier), with an
   inverter after 1,482.
 
+Placed cells
+~~~~~~~~~~~~
+
+The routed layout of run r8 holds 101,323 placed cells, 30% more than the 77,724 of synthesis. This is the count that
+the VT share check takes, every standard cell of the routed DEF without taps and fillers. ``make cell-account`` puts
+every component of the DEF into exactly one kind by its name and master, and stops on a component that fits no kind.
+Areas are LEF outlines, so the SRAMs count 12,026.1 um2 here against the 11,738.5 um2 of their timing views.
+
+.. include:: cell_account.inc
+
+The growth of 23,599 cells is the 24,663 cells that the flow added less the 1,064 synthesis cells that it took out.
+
+* Hold buffers make 17,306 of the added cells. The stage logs of run r8 give 8,313 at the clock tree stage, 6,074
+  after global routing and 2,919 in the hold stage at FF. 12,010 of them lead only to scan inputs, because a scan
+  chain joins neighbouring flops from QN to SI with almost no delay between them.
+* Repair adds 3,443 buffers for slew, load and setup, most of them in timing-driven global placement, and rebuilds
+  303 cones of logic into 398 new gates at detail placement. It resizes 8,793 synthesis cells and takes out 1,000
+  buffers, inverters and gates.
+* Every switching port has a buffer of its own (1,409). The scan stitch adds the ``scan_en`` tree (1,095 buffers)
+  and 184 buffers and gates at the scan ports, and takes out the 64 tie cells that held the scan outputs low.
+* The clock tree has 801 buffers. It adds no clock gates, and the 194 clock gates in the layout are those of
+  synthesis.
+* Repair splits off 27 tie cells from ties that drove too many pins.
+
+The DEF holds 17,734 delay cells (HB1xp67 to HB4xp67). These are the hold buffers and 428 buffers of other kinds
+that repair put in or sized as delay cells, which keep the kind of their name.
+
 Floorplan
 ---------
 

@@ -6,8 +6,12 @@ from collections import deque
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file = sys.argv[1:3]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+# The cell account sorts the components into kinds. Its import leaves no bytecode in the tree.
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import cell_account
+
+def_file, netlist_file, png_file = sys.argv[1:4]
 if not os.path.exists(def_file):
     sys.exit(f"floorplan picture: {def_file} not found")
 
@@ -35,6 +39,19 @@ bus_names = {
 unit_colors = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0xb07aa1, 0x76b7b2, 0xedc948, 0x9c755f]
 bus_colors = [0x202020, 0xc51b7d, 0x2166ac, 0x8c510a]
 neutral_color = 0xc8c8c8
+
+# Cells that the flow adds, in greys from light to dark, drawn in this order, with their legend text
+added_kinds = [
+    ("tap", 0xe4e4e4, "taps"),
+    ("hold", 0xb0b0b0, "hold buffers"),
+    ("repair", 0x949494, "repair buffers"),
+    ("port", 0x7a7a7a, "port buffers"),
+    ("scan_port", 0x626262, "scan port buffers and gates"),
+    ("scan_enable", 0x4a4a4a, "scan_en tree"),
+    ("tie", 0x303030, "tie cells split by repair"),
+    ("clock", 0x000000, "clock tree buffers"),
+]
+logic_kinds = ("synthesis", "resized", "rebuilt")
 
 # DEF
 units_per_micron = 1000
@@ -91,26 +108,17 @@ if die is None:
 if not pins:
     sys.exit("floorplan picture: no port found")
 
-# KIT VIEWS
-# Class and size of every master, and the height of the row site
-lef_dir = f"{platform}/lef"
-lef_files = [f"{lef_dir}/asap7_tech_1x_201209.lef"]
-lef_files += [f"{lef_dir}/asap7sc7p5t_28_L_1x_220121a.lef", f"{lef_dir}/asap7sc7p5t_28_SL_1x_220121a.lef"]
-lef_files += sorted({f"{lef_dir}/{master}.lef" for _, master, *_ in components
-                     if os.path.exists(f"{lef_dir}/{master}.lef")})
-masters = {}
-sites = {}
-for path in lef_files:
-    with open(path) as handle:
-        text = handle.read()
-    for found in re.finditer(r"^\s*(MACRO|SITE) (\S+)(.*?)^\s*END \2\b", text, re.M | re.S):
-        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", found[3])
-        width, height = (round(float(value) * units_per_micron) for value in size.groups())
-        if found[1] == "SITE":
-            sites[found[2]] = height
-        else:
-            kind = re.search(r"^\s*CLASS ([A-Z ]+?) ;", found[3], re.M)[1]
-            masters[found[2]] = (kind, width, height)
+# KIT VIEWS AND KINDS
+# Class and size of every master, the height of the row site, and the kind of every component as
+# the cell account gives it
+try:
+    masters, sites = cell_account.read_lef({master for _, master, *_ in components}, units_per_micron)
+    synthesis = cell_account.read_netlist(netlist_file)
+    kind_of, unmatched = cell_account.classify(components, synthesis, masters)
+except cell_account.AccountError as error:
+    sys.exit(f"floorplan picture: {error}")
+if unmatched:
+    sys.exit(f"floorplan picture: {len(unmatched)} components of no kind, such as {' '.join(unmatched[0])}")
 
 core = db.Box()
 for site, x, y, count, step in rows:
@@ -128,20 +136,19 @@ def outline(master, x, y, orient):
 macros = []
 cells = {}
 for name, master, x, y, orient in components:
-    kind = masters[master][0]
-    if kind == "BLOCK":
+    if kind_of[name] == "macro":
         macros.append((name, master, outline(master, x, y, orient)))
-    elif kind not in ("CORE SPACER", "CORE WELLTAP"):
+    elif kind_of[name] != "fill":
         cells[name] = outline(master, x, y, orient)
 
 # UNITS
-# Synthesis keeps the unit's path on register names only. Gates named by synthesis (_123_) or
-# rewritten by timing repair (remap12) take the unit of the nearest register or SRAM over the nets.
-# Buffers that the flow added keep no unit and are not passed through, and nets of more than 64
+# Synthesis keeps the unit's path on register names only. Its gates (_123_) and the gates that
+# timing repair rebuilt (remap12) take the unit of the nearest register or SRAM over the nets.
+# Cells that the flow added keep their kind and are not passed through, and nets of more than 64
 # pins (enables, resets) are not followed, so that no unit spreads into another.
-named = [name for name in cells if re.search(r"[./]", name)] + [name for name, *_ in macros]
+logic = [name for name in cells if kind_of[name] in logic_kinds]
+named = [name for name in logic if re.search(r"[./]", name)] + [name for name, *_ in macros]
 unit_of = {name: re.split(r"[./]", name)[0] for name in named}
-gate_name = re.compile(r"_\d+_$|remap\d+$")
 nets_of = {}
 for index, net in enumerate(nets):
     if len(net) <= 64:
@@ -153,7 +160,7 @@ while queue:
     name = queue.popleft()
     for index in nets_of.get(name, []):
         for other in nets[index]:
-            if other not in unit_of and other in cells and gate_name.match(other):
+            if other not in unit_of and other in cells and kind_of[other] in logic_kinds:
                 unit_of[other] = unit_of[name]
                 queue.append(other)
 
@@ -162,11 +169,13 @@ unit_counts = {}
 for unit in unit_of.values():
     unit_counts[unit] = unit_counts.get(unit, 0) + 1
 unit_list = sorted(unit_counts, key=lambda unit: -unit_counts[unit])
-neutral_count = len(cells) - len(unit_of)
-loose_gates = sum(1 for name in cells if name not in unit_of and gate_name.match(name))
+neutral_count = sum(1 for name in logic if name not in unit_of)
+kind_counts = {kind: sum(1 for name in cells if kind_of[name] == kind) for kind in set(kind_of.values())}
 for unit in unit_list:
     print(f"floorplan picture: unit {unit} {unit_counts[unit]} cells")
-print(f"floorplan picture: {neutral_count} cells of no unit, {loose_gates} of them gates")
+print(f"floorplan picture: {neutral_count} synthesis cells of no unit")
+for kind, color, text in added_kinds:
+    print(f"floorplan picture: {text}, {kind_counts.get(kind, 0)} cells")
 if not unit_list:
     sys.exit("floorplan picture: no unit found in the cell names")
 
@@ -226,11 +235,15 @@ def label(shapes, text, x, y, align="left"):
     shapes.insert(region.moved(x - box.left - shift, y - box.bottom - box.height() // 2))
 
 
-# Later layers are drawn over earlier ones, so the buffers go first.
+# Later layers are drawn over earlier ones, so the cells of no unit go first.
 neutral_shapes = add_layer(neutral_color)
-for name, box in cells.items():
+for name in logic:
     if name not in unit_of:
-        neutral_shapes.insert(box)
+        neutral_shapes.insert(cells[name])
+added_shapes = {kind: add_layer(color) for kind, color, _ in added_kinds}
+for name, box in cells.items():
+    if kind_of[name] in added_shapes:
+        added_shapes[kind_of[name]].insert(box)
 
 unit_color = {unit: unit_colors[index % len(unit_colors)] for index, unit in enumerate(unit_list)}
 unit_shapes = {unit: add_layer(unit_color[unit]) for unit in unit_list}
@@ -300,15 +313,20 @@ top_line = die.bottom - tick - gap - text_height - line
 size = f"{die.width() / units_per_micron:.1f} x {die.height() / units_per_micron:.1f} um"
 label(legend_shapes, f"{design}: die {size}, core outline in grey", die.left, top_line)
 
-# Units on the left, SRAM groups and the cells of no unit on the right
+# Units and the synthesis cells of no unit on the left, SRAM groups and the cells that the flow
+# added on the right. Cells that repair resized or rebuilt keep the shade of their unit, so their
+# count stands on a line without a swatch.
 left = [(unit_shapes[unit], f"{unit}, {unit_counts[unit]} cells") for unit in unit_list]
+left.append((None, f"units: {kind_counts.get('resized', 0)} resized, {kind_counts.get('rebuilt', 0)} rebuilt"))
+left.append((neutral_shapes, f"logic of no unit, {neutral_count} cells"))
 right = [(group_shapes[group], f"{group}: {group_masters[group]}") for group in group_list]
-right.append((neutral_shapes, f"buffers and gates of no unit, {neutral_count} cells"))
+right += [(added_shapes[kind], f"{text}, {kind_counts.get(kind, 0)} cells") for kind, _, text in added_kinds]
 column = die.left
 for entries in (left, right):
     for row, (shapes, text) in enumerate(entries):
         y = top_line - (row + 1) * line
-        shapes.insert(db.Box(column, y - swatch // 2, column + swatch, y + swatch // 2))
+        if shapes is not None:
+            shapes.insert(db.Box(column, y - swatch // 2, column + swatch, y + swatch // 2))
         label(legend_shapes, text, column + swatch * 2, y)
     column += swatch * 2 + max(text_width(text) for _, text in entries) + gap * 3
 
