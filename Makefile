@@ -384,7 +384,7 @@ equiv: $(BUILD)/equiv.pass
 # Everything from synthesis to GDS, then the sign-off command and the project's own checks. Every
 # step runs even when one before it failed, and the summary names the failures. The sign-off
 # command needs up to 36 GB, so nothing runs beside it.
-SIGNOFF_STEPS := gds timing picture signoff-run $(OWN_CHECKS)
+SIGNOFF_STEPS := gds timing picture cell-account signoff-run $(OWN_CHECKS)
 ifeq ($(LEVEL),epdcch_eco)
 SIGNOFF_STEPS := check-kit-update eco signoff-run $(ECO_CHECKS)
 endif
