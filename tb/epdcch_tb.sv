@@ -253,6 +253,8 @@ module epdcch_tb;
       "config":     test_config();
       "centre":     test_centre();
       "beams":      test_beams();
+      "sharing":    test_sharing();
+      "settings":   test_settings();
       "stalls":     test_stalls();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
@@ -408,15 +410,23 @@ module epdcch_tb;
   endtask
 
   // CONFIGURATION
-  task automatic configure();
-    ring_op commit;
+  function automatic void show_config();
     foreach (cfg[c])
       $display("config carrier %0d: cell %0d crs code %0d start %0d base %0d nzp %0d/%0d/%0d/%0d zp 0x%03h/%0d",
                c, cfg[c].cell_id, cfg[c].crs_ports, cfg[c].start_symbol, cfg[c].base_prb, cfg[c].nzp_enable,
                cfg[c].nzp_ports, cfg[c].nzp_config, cfg[c].nzp_isub, cfg[c].zp_bitmap, cfg[c].zp_isub);
+  endfunction
+
+  function automatic void post_config();
     for (int c = 0; c < 4; c++)
       for (int offset = 0; offset < 6; offset++)
         void'(u_ring.post(1'b1, carrier_addr(c, offset), cfg_word(cfg[c], offset)));
+  endfunction
+
+  task automatic configure();
+    ring_op commit;
+    show_config();
+    post_config();
     commit = u_ring.post(1'b1, ADDR_COMMIT, 32'd0, 0, 1'b1, 1'b1);
     u_ring.wait_op(commit);
     u_ring.quiet();
@@ -518,6 +528,23 @@ module epdcch_tb;
         return r;
     end
     fail("bench", "no RNTI found for the search-space layout");
+    return 16'd1;
+  endfunction
+
+  // An RNTI whose Y(k) is a multiple of the modulus in every listed subframe k.
+  function automatic bit [15:0] rnti_aligned(int set, int numbers [$], int modulus);
+    for (int tries = 0; tries < 200000; tries++) begin
+      bit [15:0] r;
+      bit ok;
+      r = 16'($urandom_range(1, 65535));
+      ok = 1'b1;
+      foreach (numbers[i])
+        if (int'(model.hash_y(1'(set), r, 4'(numbers[i]))) % modulus != 0)
+          ok = 1'b0;
+      if (ok)
+        return r;
+    end
+    fail("bench", "no RNTI found aligned in every subframe");
     return 16'd1;
   endfunction
 
@@ -1105,9 +1132,7 @@ module epdcch_tb;
 
   // CONFIGURATION
   task automatic write_config_and_commit(output ring_op commit);
-    for (int c = 0; c < 4; c++)
-      for (int offset = 0; offset < 6; offset++)
-        void'(u_ring.post(1'b1, carrier_addr(c, offset), cfg_word(cfg[c], offset)));
+    post_config();
     commit = u_ring.post(1'b1, ADDR_COMMIT, 32'd0, 0, 1'b1, 1'b1);
     u_ring.wait_op(commit);
   endtask
@@ -1235,6 +1260,286 @@ module epdcch_tb;
     end
     u_core.close(83 % 80);
     u_core.wait_mapped();
+  endtask
+
+  // SETTINGS
+  // Carrier c of image v takes row (c + v) mod 4. Neighbouring rows differ in every walker setting, so a carrier
+  // differs from the carrier before it, carrier 0 from carrier 3, and each carrier from its previous image.
+  bit [95:0] walk_words [$];                  // ZPSUB, CSI and CELL of each carrier walked, in walk order
+  int        walk_t [$];
+  bit [95:0] subframe_words [int];            // the same by 4 t + carrier
+
+  function automatic int csi_isub(int t, bit present);
+    int periods [5];
+    int firsts [5];
+    int k;
+    periods = '{5, 10, 20, 40, 80};
+    firsts = '{0, 5, 15, 35, 75};
+    k = $urandom_range(0, 4);
+    if (present)
+      return firsts[k] + t % periods[k];
+    if ($urandom_range(0, 4) == 0)
+      return $urandom_range(155, 255);
+    return firsts[k] + (t + $urandom_range(1, periods[k] - 1)) % periods[k];
+  endfunction
+
+  // NZP CSI-RS is present in subframe t on rows 0 and 1, ZP on rows 1 and 2.
+  function automatic void settings_image(int image, int t);
+    int shifts [4];
+    int crs [4];
+    int starts [4];
+    int nzp_ports [4];
+    int nzp_config [4];
+    int zp_bitmap [4];
+    shifts = '{0, 1, 2, 4};
+    crs = '{0, 1, 2, 1};
+    starts = '{1, 3, 2, 4};
+    nzp_ports = '{0, 2, 1, 3};
+    if ($urandom_range(0, 1) == 1)
+      crs[2] = 3;
+    for (int row = 0; row < 4; row++) begin
+      do
+        nzp_config[row] = $urandom_range(0, (nzp_ports[row] == 0) ? 19 : ((nzp_ports[row] == 1) ? 9 : 7));
+      while ((row > 0 && nzp_config[row] == nzp_config[row - 1]) || (row == 3 && nzp_config[row] == nzp_config[0]));
+      do
+        zp_bitmap[row] = $urandom_range(1, 1023);
+      while (row > 0 && zp_bitmap[row] == zp_bitmap[row - 1]);
+    end
+    foreach (cfg[c]) begin
+      int row;
+      row = (c + image) % 4;
+      cfg[c].cell_id = 6 * $urandom_range(0, 83) + shifts[row];
+      cfg[c].crs_ports = crs[row];
+      cfg[c].start_symbol = starts[row];
+      cfg[c].nzp_enable = (row != 3) || ($urandom_range(0, 1) == 1);
+      cfg[c].nzp_ports = nzp_ports[row];
+      cfg[c].nzp_config = nzp_config[row];
+      cfg[c].nzp_isub = csi_isub(t, row < 2);
+      cfg[c].zp_bitmap = (row == 3) ? 0 : zp_bitmap[row];
+      cfg[c].zp_isub = csi_isub(t, row == 1 || row == 2);
+      for (int p = 0; p < 2; p++)
+        for (int port = 0; port < 2; port++)
+          cfg[c].dbeam[p][port] = $urandom_range(0, 255);
+    end
+    $display("note: image %0d", image);
+    show_config();
+  endfunction
+
+  function automatic bit [95:0] settings_words(int c);
+    return {cfg_word(cfg[c], 2), cfg_word(cfg[c], 1), cfg_word(cfg[c], 0)};
+  endfunction
+
+  // Requests on the carriers of the mask, then a record of every carrier that holds grants, in walk order.
+  task automatic settings_subframe(int t, bit [3:0] carriers, int count);
+    bit granted [4];
+    for (int c = 0; c < 4; c++)
+      if (carriers[c])
+        for (int i = 0; i < count; i++) begin
+          ue_ref_t u;
+          u = pool[$urandom_range(0, pool.size() - 1)];
+          u_core.request(c, t, u.ue, u.set, $urandom_range(0, 2), $urandom_range(0, 255), (i == 0) ? 30 : 0);
+        end
+    u_core.wait_responses();
+    foreach (granted[c])
+      granted[c] = 1'b0;
+    foreach (u_core.grant_log[i])
+      if (10 * int'(u_core.grant_log[i].frame) + int'(u_core.grant_log[i].subframe) == t)
+        granted[u_core.grant_log[i].carrier] = 1'b1;
+    for (int c = 0; c < 4; c++)
+      if (granted[c]) begin
+        walk_words.push_back(settings_words(c));
+        walk_t.push_back(t);
+        subframe_words[4 * t + c] = settings_words(c);
+      end else if (carriers[c]) begin
+        fail("settings_cover", $sformatf("subframe %0d has no grant on carrier %0d", t, c));
+      end
+  endtask
+
+  // The subframe's own bank must skip other REs than the bank now in force, or its check would show nothing.
+  function automatic void settings_bank_check(int t);
+    int differ;
+    differ = 0;
+    for (int c = 0; c < 4; c++)
+      if (subframe_words.exists(4 * t + c)) begin
+        bit [95:0] own;
+        bit [95:0] now;
+        own = subframe_words[4 * t + c];
+        now = settings_words(c);
+        if (model.skip_mask(own[31:0], own[63:32], own[95:64], t)
+            != model.skip_mask(now[31:0], now[63:32], now[95:64], t))
+          differ++;
+      end
+    if (differ == 0)
+      fail("settings_cover", $sformatf("subframe %0d would map alike on the bank in force", t));
+  endfunction
+
+  task automatic settings_release_wait(int t);
+    u_core.release_subframe(t, 1'b1);
+    while (u_core.unheld_left(t) != 0 || u_core.cb_valid)
+      @(negedge clk);
+  endtask
+
+  // Every setting must change between two carriers walked one after the other.
+  function automatic void settings_transitions();
+    string names [8];
+    int    changed [8];
+    names = '{"CRS shift", "CRS ports", "start symbol", "NZP CSI-RS presence", "NZP CSI-RS ports",
+              "NZP CSI-RS configuration", "ZP CSI-RS presence", "ZP CSI-RS bitmap"};
+    foreach (changed[i])
+      changed[i] = 0;
+    for (int i = 1; i < walk_words.size(); i++) begin
+      bit [31:0] cell_word [2];
+      bit [31:0] csi [2];
+      bit        nzp [2];
+      bit        zp [2];
+      int        crs [2];
+      int        nzp_ports [2];
+      for (int k = 0; k < 2; k++) begin
+        bit [95:0] w;
+        w = walk_words[i - 1 + k];
+        cell_word[k] = w[31:0];
+        csi[k] = w[63:32];
+        nzp[k] = csi[k][0] && model.csi_present(int'(csi[k][15:8]), walk_t[i - 1 + k]);
+        zp[k] = csi[k][25:16] != 10'd0 && model.csi_present(int'(w[71:64]), walk_t[i - 1 + k]);
+        crs[k] = (cell_word[k][10:9] == 2'd3) ? 2 : int'(cell_word[k][10:9]);
+        nzp_ports[k] = (csi[k][2:1] == 2'd3) ? 2 : int'(csi[k][2:1]);
+      end
+      if (int'(cell_word[0][8:0]) % 6 != int'(cell_word[1][8:0]) % 6)
+        changed[0]++;
+      if (crs[0] != crs[1])
+        changed[1]++;
+      if (cell_word[0][13:11] != cell_word[1][13:11])
+        changed[2]++;
+      if (nzp[0] != nzp[1])
+        changed[3]++;
+      if (nzp[0] && nzp[1] && nzp_ports[0] != nzp_ports[1])
+        changed[4]++;
+      if (nzp[0] && nzp[1] && csi[0][7:3] != csi[1][7:3])
+        changed[5]++;
+      if (zp[0] != zp[1])
+        changed[6]++;
+      if (zp[0] && zp[1] && csi[0][25:16] != csi[1][25:16])
+        changed[7]++;
+    end
+    $display("note: %0d carriers walked, settings changed %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d times", walk_words.size(),
+             changed[0], changed[1], changed[2], changed[3], changed[4], changed[5], changed[6], changed[7]);
+    foreach (changed[i])
+      if (changed[i] == 0)
+        fail("settings_cover", {"the ", names[i], " never changed from one carrier walked to the next"});
+  endfunction
+
+  task automatic test_settings();
+    ring_op    commit;
+    bit [31:0] status;
+    int        t;
+    int        mapped_before;
+
+    foreach (cfg[c]) begin
+      cfg[c] = plain_cfg(c);
+      cfg[c].base_prb = $urandom_range(0, 76);
+    end
+    walk_words.delete();
+    walk_t.delete();
+    subframe_words.delete();
+    t = 31;
+    settings_image(0, t);
+    bring_up();
+    write_config_and_commit(commit);
+    u_ring.quiet();
+    make_pool(24, 0, 200, 0);
+
+    // t on image 0, image 1 committed while t is open, t + 1 on image 1
+    u_core.hold(t);
+    settings_subframe(t, 4'b1111, 16);
+    settings_image(1, t + 1);
+    write_config_and_commit(commit);
+    u_ring.quiet();
+    settings_bank_check(t);
+    settings_subframe(t + 1, 4'b1111, 16);
+
+    // image 2 waits for the bank of t, whose walk stops at the last grants; the held close of t + 1 takes effect
+    // at the same MAPPED response
+    settings_release_wait(t);
+    u_core.close(t);
+    u_core.wait_cycles(300);
+    settings_image(2, t + 2);
+    write_config_and_commit(commit);
+    u_ring.read(ADDR_STATUS, status);
+    if (!status[0])
+      fail("settings_commit_pending", "STATUS.commit_pending clear while the commit waits for a subframe being mapped");
+    settings_bank_check(t + 1);
+    u_core.close(t + 1);
+    for (int c = 0; c < 4; c++)
+      u_core.release_carrier(t, c);
+    u_core.wait_mapped();
+    u_ring.quiet();
+
+    // t + 2 on carrier 3 alone, image 3 committed while its walk waits on the last grant
+    u_core.hold(t + 2);
+    settings_subframe(t + 2, 4'b1000, 30);
+    settings_release_wait(t + 2);
+    u_core.close(t + 2);
+    u_core.wait_cycles(300);
+    mapped_before = u_core.n_mapped;
+    settings_image(3, t + 3);
+    write_config_and_commit(commit);
+    u_ring.quiet();
+    if (u_core.n_mapped != mapped_before)
+      fail("settings_cover", $sformatf("subframe %0d was reported mapped before the commit completed", t + 2));
+    settings_bank_check(t + 2);
+    u_core.release_carrier(t + 2, 3);
+    u_core.wait_mapped();
+
+    // t + 3 on carrier 0 alone and t + 4 on carriers 1 and 2; image 4 is committed right after the MAPPED
+    // response of t + 3, and t + 4 is closed once the commit has completed
+    u_core.hold(t + 3);
+    settings_subframe(t + 3, 4'b0001, 30);
+    settings_subframe(t + 4, 4'b0110, 16);
+    settings_release_wait(t + 3);
+    u_core.close(t + 3);
+    settings_image(4, t + 6);
+    post_config();
+    u_ring.wait_idle();
+    mapped_before = u_core.n_mapped;
+    u_core.release_carrier(t + 3, 0);
+    while (u_core.n_mapped == mapped_before)
+      @(negedge clk);
+    commit = u_ring.post(1'b1, ADDR_COMMIT, 32'd0, 0, 1'b1);
+    u_ring.wait_op(commit);
+    u_ring.quiet();
+    settings_bank_check(t + 4);
+    u_core.close(t + 4);
+    u_core.wait_mapped();
+
+    // an empty subframe, then t + 6 on all four carriers with image 5 committed while the walk waits on each
+    // carrier's last grant
+    u_core.close(t + 5);
+    u_core.wait_mapped();
+    u_core.hold(t + 6);
+    settings_subframe(t + 6, 4'b1111, 16);
+    settings_release_wait(t + 6);
+    u_core.close(t + 6);
+    u_core.wait_cycles(300);
+    mapped_before = u_core.n_mapped;
+    settings_image(5, t + 7);
+    write_config_and_commit(commit);
+    u_ring.quiet();
+    if (u_core.n_mapped != mapped_before)
+      fail("settings_cover", $sformatf("subframe %0d was reported mapped before the commit completed", t + 6));
+    settings_bank_check(t + 6);
+    for (int c = 0; c < 4; c++) begin
+      u_core.release_carrier(t + 6, c);
+      u_core.wait_cycles(200);
+    end
+    u_core.wait_mapped();
+
+    // t + 7 on carriers 0 and 2
+    settings_subframe(t + 7, 4'b0101, 20);
+    u_core.close(t + 7);
+    u_core.wait_mapped();
+    if (u_core.n_held == 0)
+      fail("settings_cover", "no close was held behind a subframe being mapped");
+    settings_transitions();
   endtask
 
   // CENTRE
@@ -1393,6 +1698,263 @@ module epdcch_tb;
       fail("beams_cover", "no PRB pair needed more beams than the slot count");
     if (u_core.n_alt == 0)
       note("no RE was mapped with the previous weights of a beam written during mapping");
+  endtask
+
+  // SHARING
+  // One plan per block of region pairs. d and e are distributed requests of the set whose port beams are P and Q
+  // and of the other set, whose port 107 beam is E. l is a localized request on beam P, Q, E, X, Y or Z. The digit
+  // is the level.
+  localparam int BEAM_SLOTS = 2;              // beams the precoder holds as built
+  localparam int SHARE_CASES = 10;
+  string sharing_plans [11] = '{"d2 lP2 lQ2 lP1", "lP1 d1 lQ1 lX1", "d4 lX1 lY1 lP1 lQ1", "lQ2 d2 d2 lP1",
+                                "d1 e1 lX1 lY1 lZ1", "e2 lE1 lX1 lE2", "d2 lX2 lX1", "lX1 e1 lE1",
+                                "lP1 lQ1 d2 lX2", "e1 d1 lQ1 lP1 lE1", "d1 lP1 lQ1 d2 lX1"};
+  string share_names [SHARE_CASES] = '{"a localized grant on the port 107 beam",
+                                       "a localized grant on the port 109 beam", "a localized grant on another beam",
+                                       "a distributed set with equal port beams", "more beams than slots",
+                                       "a localized grant on the first EREG", "a distributed grant on the first EREG",
+                                       "a localized grant granted first", "a distributed grant granted first",
+                                       "two distributed sets"};
+  int share_seen [4][SHARE_CASES];
+  int share_levels [2][5];
+  int share_most = 0;
+
+  function automatic void split_words(string text, ref string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == " ") begin
+        if (word.len() != 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, text.substr(i, i)};
+      end
+    end
+    if (word.len() != 0)
+      words.push_back(word);
+  endfunction
+
+  // Blocks 0 to 9 are region pairs 2b and 2b+1 and block 10 is pairs 20 to 23. UE 2b is localized and UE 2b+1
+  // distributed, in both sets.
+  function automatic void sharing_block(int c, int t, int block, int distributed_set, int localized_set, int base,
+                                        bit reverse, int gap);
+    string words [$];
+    split_words(sharing_plans[block], words);
+    if (reverse)
+      words.reverse();
+    foreach (words[i]) begin
+      string word;
+      int    level;
+      int    beam;
+      word = words[i];
+      level = $clog2(word.substr(word.len() - 1, word.len() - 1).atoi());
+      case (word.getc(0))
+        "d": u_core.request(c, t, 2 * block + 1, distributed_set, level, base + 7, gap);
+        "e": u_core.request(c, t, 2 * block + 1, 1 - distributed_set, level, base + 7, gap);
+        default: begin
+          case (word.getc(1))
+            "P": beam = cfg[c].dbeam[distributed_set][0];
+            "Q": beam = cfg[c].dbeam[distributed_set][1];
+            "E": beam = cfg[c].dbeam[1 - distributed_set][0];
+            "X": beam = base + 3;
+            "Y": beam = base + 4;
+            default: beam = base + 5;
+          endcase
+          u_core.request(c, t, 2 * block, localized_set, level, beam, gap);
+        end
+      endcase
+      gap = 0;
+    end
+  endfunction
+
+  // Owners of every region pair in subframe t, from the grants and the configuration in force.
+  function automatic void sharing_survey(int t);
+    int beams_of [int][int];
+    bit distributed_beam [int][int];
+    bit port107 [int][int];                   // port beams of distributed sets whose two beams differ
+    bit port109 [int][int];
+    bit localized_beam [int][int];
+    int distributed_sets [int];
+    bit equal_ports [int];
+    int low_ereg [int];
+    bit low_distributed [int];
+    bit first_distributed [int];
+    int levels [int];
+    int shared;
+    int most;
+
+    foreach (u_core.grant_log[i]) begin
+      gnt_t     g;
+      context_t x;
+      int       pairs;
+      int       beam107;
+      int       beam109;
+      g = u_core.grant_log[i];
+      if (10 * int'(g.frame) + int'(g.subframe) != t)
+        continue;
+      x = ctx_table[g.set][g.ue];
+      pairs = $countones(x.bitmap);
+      beam107 = cfg[g.carrier].dbeam[g.set][0];
+      beam109 = cfg[g.carrier].dbeam[g.set][1];
+      for (int n = int'(g.ecce); n < int'(g.ecce) + (1 << g.level); n++)
+        for (int j = 0; j < 4; j++) begin
+          int r;
+          int e;
+          int key;
+          r = region_pair(x.bitmap, ecce_pair(n, pairs, x.distributed, j));
+          e = ecce_group(n, pairs, x.distributed) + 4 * j;
+          key = 32 * int'(g.carrier) + r;
+          if (!first_distributed.exists(key)) begin
+            first_distributed[key] = x.distributed;
+            low_ereg[key] = e;
+            low_distributed[key] = x.distributed;
+            levels[key] = 0;
+            distributed_sets[key] = 0;
+          end
+          if (e < low_ereg[key]) begin
+            low_ereg[key] = e;
+            low_distributed[key] = x.distributed;
+          end
+          levels[key] |= 1 << (5 * int'(x.distributed) + int'(g.level));
+          if (x.distributed) begin
+            beams_of[key][beam107] = 1;
+            beams_of[key][beam109] = 1;
+            distributed_beam[key][beam107] = 1'b1;
+            distributed_beam[key][beam109] = 1'b1;
+            distributed_sets[key] |= 1 << g.set;
+            if (beam107 == beam109) begin
+              equal_ports[key] = 1'b1;
+            end else begin
+              port107[key][beam107] = 1'b1;
+              port109[key][beam109] = 1'b1;
+            end
+          end else begin
+            beams_of[key][u_core.grant_beam[i]] = 1;
+            localized_beam[key][u_core.grant_beam[i]] = 1'b1;
+          end
+        end
+    end
+
+    shared = 0;
+    most = 0;
+    foreach (beams_of[key]) begin
+      int c;
+      bit here [int];
+      c = key / 32;
+      if (beams_of[key].num() > most)
+        most = beams_of[key].num();
+      if (distributed_sets[key] == 3)
+        share_seen[c][9]++;
+      if (distributed_sets[key] == 0 || !localized_beam.exists(key))
+        continue;
+      shared++;
+      here = localized_beam[key];
+      foreach (here[b]) begin
+        if (port107.exists(key) && port107[key].exists(b))
+          share_seen[c][0]++;
+        if (port109.exists(key) && port109[key].exists(b))
+          share_seen[c][1]++;
+        if (!distributed_beam[key].exists(b))
+          share_seen[c][2]++;
+      end
+      if (equal_ports.exists(key))
+        share_seen[c][3]++;
+      if (beams_of[key].num() > BEAM_SLOTS)
+        share_seen[c][4]++;
+      share_seen[c][low_distributed[key] ? 6 : 5]++;
+      share_seen[c][first_distributed[key] ? 8 : 7]++;
+      for (int d = 0; d < 2; d++)
+        for (int l = 0; l < 5; l++)
+          if (levels[key][5 * d + l])
+            share_levels[d][l]++;
+    end
+    if (most > share_most)
+      share_most = most;
+    $display("note: subframe %0d has %0d pairs shared by distributed and localized grants, up to %0d beams in a pair",
+             t, shared, most);
+  endfunction
+
+  task automatic test_sharing();
+    int numbers [$];
+    int t;
+    int gap;
+    bit [15:0] rnti [2];
+
+    foreach (cfg[c]) begin
+      cfg[c] = plain_cfg(c);
+      cfg[c].cell_id = $urandom_range(0, 503);
+      cfg[c].crs_ports = $urandom_range(0, 2);
+      cfg[c].base_prb = $urandom_range(0, 76);
+    end
+    foreach (share_seen[c, i])
+      share_seen[c][i] = 0;
+    foreach (share_levels[d, l])
+      share_levels[d][l] = 0;
+    bring_up();
+
+    // every set's first candidate is ECCE 0 in all four subframes
+    numbers = '{1, 2, 3, 4};
+    for (int set = 0; set < 2; set++)
+      rnti[set] = rnti_aligned(set, numbers, 8);
+    for (int block = 0; block < 11; block++)
+      for (int set = 0; set < 2; set++)
+        for (int d = 0; d < 2; d++)
+          set_context(set, 2 * block + d, '{rnti: rnti[set], n_id: $urandom_range(0, 503), distributed: 1'(d),
+                                            bitmap: (block < 10) ? range_bitmap(2 * block, 2) : range_bitmap(20, 4),
+                                            valid: 1'b1});
+    u_ring.quiet();
+
+    // port beams of the other set: equal, equal, crossed, equal to P
+    for (int step = 0; step < 4; step++) begin
+      int distributed_set;
+      t = 60 + numbers[step];
+      distributed_set = step % 2;
+      foreach (cfg[c]) begin
+        int base;
+        base = 64 * c + 16 * step;
+        cfg[c].dbeam[distributed_set][0] = base + 1;
+        cfg[c].dbeam[distributed_set][1] = base + 2;
+        case (step)
+          2: cfg[c].dbeam[1 - distributed_set] = '{base + 2, base + 1};
+          3: cfg[c].dbeam[1 - distributed_set] = '{base + 1, base + 1};
+          default: cfg[c].dbeam[1 - distributed_set] = '{base + 6, base + 6};
+        endcase
+      end
+      configure();
+
+      // half of the blocks on each carrier, the other half in the next subframe, plans reversed in the last two
+      gap = 30;
+      for (int c = 0; c < 4; c++)
+        for (int block = 0; block < 11; block++)
+          if ((block + c + step) % 2 == 0) begin
+            sharing_block(c, t, block, distributed_set, (block + step) % 2, 64 * c + 16 * step, step >= 2, gap);
+            gap = 0;
+          end
+      u_core.wait_responses();
+      sharing_survey(t);
+      u_core.wait_bits(t);
+      u_core.close(t);
+      u_core.wait_mapped();
+    end
+
+    foreach (share_seen[c])
+      $display("note: carrier %0d sharing cases %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d", c, share_seen[c][0],
+               share_seen[c][1], share_seen[c][2], share_seen[c][3], share_seen[c][4], share_seen[c][5],
+               share_seen[c][6], share_seen[c][7], share_seen[c][8], share_seen[c][9]);
+    foreach (share_seen[c, i])
+      if (share_seen[c][i] == 0)
+        fail("sharing_cover", $sformatf("carrier %0d: no pair with %s", c, share_names[i]));
+    for (int l = 0; l < 3; l++)
+      if (share_levels[1][l] == 0)
+        fail("sharing_cover", $sformatf("no shared pair with a distributed grant of level %0d", 1 << l));
+    for (int l = 0; l < 2; l++)
+      if (share_levels[0][l] == 0)
+        fail("sharing_cover", $sformatf("no shared pair with a localized grant of level %0d", 1 << l));
+    if (u_core.n_blocks[REASON_CANDIDATE] != 0)
+      note($sformatf("%0d requests found no free candidate", u_core.n_blocks[REASON_CANDIDATE]));
+    $display("note: up to %0d beams in one pair", share_most);
   endtask
 
   // STALLS
