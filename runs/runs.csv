@@ -13,3 +13,4 @@ r8a,2026-12-23,00ba96b + hold stage ahead of SS repair,GDS + sign-off electrical
 r8b,2026-12-23,00ba96b + default slew limit and second extraction,GDS + sign-off electrical/slack,+65.7,0,+11.3,0,0 router markers,n/a,77724,electrical and slack pass; flow reads SS setup 65.6 ps and FF hold 11.3 ps
 r8,2026-12-23,f5e2995,whole sign-off of both levels,+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (27 passed) and every own check; runs/signoff.csv recorded (r8-signoff-both-levels.rst)
 e1,2026-12-23,f5e2995,ECO on the r8 frozen database + whole sign-off,+62.2,0,+11.4,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch_eco (28 passed) on the updated kit; 0 banned instances; 0 cells added or resized; every own check passes (e1-kit-update-eco.rst)
+r9,2026-12-23,89d99bc,whole sign-off of the frozen level (release 1.0.1),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (28 passed incl. lock) and every own check; routed DEF byte for byte that of r8; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 101 106); runs/signoff.csv unchanged (r9-release-1.0.1.rst)
