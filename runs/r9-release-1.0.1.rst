@@ -53,8 +53,10 @@ rewrote ``doc/floorplan.png``, ``doc/layout.png`` and ``doc/cell_account.inc``, 
 the pictures now come out the same byte for byte, not only pixel for pixel.
 
 Every recorded figure of sign-off came out as in ``runs/signoff.csv`` (setup +65.7 ps, hold +11.3 ps, 101,323
-placed cells, 14,158.8 um2 of cells, 89.6 mW, grant latency 9 cycles, mapping 6,113 and 6,192 cycles), so
-``--record`` left that file unchanged and it is not renewed.
+placed cells, 14,158.8 um2 of cells, 89.6 mW, grant latency 9 cycles, mapping 6,113 and 6,192 cycles). With
+``--record``, sign-off wrote its 17 figures to that file instead of comparing them ("17 figures were written to
+runs/signoff.csv, not compared", so ``record`` was not applicable in r9), and the file came out byte for byte as
+committed. It is therefore not renewed, and a run without ``--record`` compares against the same figures.
 
 Bench, coverage and mutants
 ---------------------------
