@@ -96,7 +96,18 @@ ECO level
 
 .. code-block:: text
 
-   not ended when this record was written
+   eco: 0 banned instances
+   eco: before, setup 54.7 ps, hold 12.1 ps, 0 slew or load breaks
+   eco: 0 cells added, 0 resized, 0 moved, 0 removed
+   eco: 0 markers left, 0 antenna violations
+   eco: after, setup 54.7 ps, hold 12.1 ps, 0 slew or load breaks
+
+The kit update and its comparison passed as in e1 (77 banned cells, 231 cell groups removed, 1,807 terms in the
+rules and 4 in setRC raised), and the ECO stage found nothing to change, as in e1 ("Kit-update ECO"). Its routed
+DEF has the same bytes as the frozen level's. The ECO level's sign-off (``signoff run signoff/epdcch_eco.toml``,
+started at about 12:45) had not ended when this record was written: at 15:18 it was in its rule check, with 60 of
+100 windows done. The ECO level's verdict and own checks in r9 are therefore not recorded here; the ECO level's
+sign-off stands on e1 (commit f5e2995), whose layout is the same.
 
 Figures
 -------
