@@ -162,6 +162,92 @@ module epd_tb_core (
     {bw_beam, bw_word, bw_last, bw_data} = '0;
   end
 
+  // POWER-UP STATE AGAIN
+  // Between two parts of a joined run every variable of this module takes its initial value again, and the
+  // links are driven as at time 0, so that the next part starts as a run of its own.
+  function automatic void restart();
+    edge_count = 0;
+    sync1 = 1'b1;
+    sync2 = 1'b1;
+    in_reset = 1'b0;
+    was_in_reset = 1'b0;
+    checks_on = 1'b0;
+    reset_count = 0;
+    reset_edge = 0;
+    ready_cycles = 0;
+    valid_cycles = 0;
+    ready_first = "";
+    valid_first = "";
+    release_edge = -1;
+    seen_dci_ready = 1'b0;
+    seen_cb_ready = 1'b0;
+    seen_bw_ready = 1'b0;
+    ready_rise_max = 0;
+    ready_rises = 0;
+    gnt_stall_pct = 0;
+    re_stall_pct = 0;
+    dci_gap_max = 0;
+    cb_gap_max = 0;
+    bw_gap_max = 0;
+    enc_order = 0;
+    enc_early = 1'b0;
+    bw_hold_last = 1'b0;
+    dci_q.delete();
+    dci_cur = '{default: 0};
+    dci_taken = 1'b0;
+    dci_idle = 0;
+    dci_extra = 0;
+    exp_q.delete();
+    latency_max = 0;
+    latency_count = 0;
+    stream_latency_max = 0;
+    grant_log.delete();
+    grant_beam.delete();
+    closed_q.delete();
+    done_log.delete();
+    close_held = 1'b0;
+    held_t = -1;
+    held_edge = 0;
+    held_early_seen = 1'b0;
+    n_held = 0;
+    enc_list.delete();
+    enc_cur = null;
+    bogus_q.delete();
+    enc_hold_t.delete();
+    cb_taken = 1'b0;
+    cb_idle = 0;
+    cb_gap = 0;
+    early_wait_cycles = 0;
+    cb_hold_t = -1;
+    bw_q.delete();
+    bw_taken = 1'b0;
+    bw_idle = 0;
+    bw_gap = 0;
+    bw_commit_open = 1'b0;
+    bw_last_edge = 0;
+    n_requests = 0;
+    n_closes = 0;
+    n_grants = 0;
+    foreach (n_blocks[i])
+      n_blocks[i] = 0;
+    n_mapped = 0;
+    n_res = 0;
+    n_beats = 0;
+    n_bogus = 0;
+    n_bw = 0;
+    n_bw_commits = 0;
+    n_alt = 0;
+    n_gnt_moves = 0;
+    dci_valid = 1'b0;
+    cb_valid = 1'b0;
+    bw_valid = 1'b0;
+    gnt_ready = 1'b1;
+    re_ready = 1'b1;
+    {dci_close, dci_carrier, dci_frame, dci_subframe, dci_ue, dci_set, dci_level, dci_beam} = '0;
+    {cb_carrier, cb_slot, cb_index, cb_last, cb_data} = '0;
+    {bw_beam, bw_word, bw_last, bw_data} = '0;
+  endfunction
+
   // CORE CYCLE
   // Every decision is taken at the falling edge for the next rising edge, where the outputs are stable.
   always @(negedge clk) begin

@@ -130,6 +130,16 @@ package epd_tb_pkg;
   int ctx_go_executed = 0;
   int commit_executed = 0;
 
+  // Between two parts of a joined run the shared state takes its initial value again; the error log stays.
+  function automatic void shared_restart();
+    core_reset_window = 1'b1;
+    core_firmly_in_reset = 1'b0;
+    core_firmly_running = 1'b0;
+    pending_window = 1'b0;
+    ctx_go_executed = 0;
+    commit_executed = 0;
+  endfunction
+
   // REPORTING
   function automatic void fail(string check, string detail);
     error_count++;

@@ -73,6 +73,49 @@ module epd_tb_ring (
   initial
     drive('0);
 
+  // POWER-UP STATE AGAIN
+  // Between two parts of a joined run every variable of this module takes its initial value again, and the
+  // ring input is driven as at time 0, so that the next part starts as a run of its own.
+  function automatic void restart();
+    edge_count = 0;
+    sync1 = 1'b1;
+    sync2 = 1'b1;
+    in_reset = 1'b0;
+    was_in_reset = 1'b0;
+    checks_on = 1'b0;
+    reset_count = 0;
+    reset_cycle = 0;
+    reset_reported = 1'b0;
+    release_edge = -1;
+    gap_max = 0;
+    junk_in_reset = 1'b0;
+    bank_sync_allowed = 1'b1;
+    send_q.delete();
+    outstanding.delete();
+    blocking = null;
+    next_id = 0;
+    gap = 0;
+    idle = 0;
+    node1_in = '0;
+    node2_in = '0;
+    node3_in = '0;
+    node1 = '0;
+    node2 = '0;
+    node3 = '0;
+    node_regs.delete();
+    dut_in_q.delete();
+    n_frames = 0;
+    n_busy = 0;
+    n_dut_writes = 0;
+    n_dut_reads = 0;
+    n_forwarded = 0;
+    n_dropped_in_reset = 0;
+    latency_min = 1000;
+    latency_max = 0;
+    status_last = '0;
+    drive('0);
+  endfunction
+
   // RING CYCLE
   always @(negedge ring_clk) begin
     frame_t from_dut;

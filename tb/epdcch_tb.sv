@@ -224,45 +224,154 @@ module epdcch_tb;
   );
 
   // RUN STATE
-  string        test_name = "workload";
+  string        test_name = "workload";      // one test, or several joined by commas
   int           seed = 1;
-  localparam real DEADLINE_US = 150.0;        // the longest run takes about 80 us
+  localparam real DEADLINE_US = 150.0;        // the longest test takes about 80 us
   localparam int  NODE_LATENCY = 2;           // ring cycles from ring_in to ring_out
   bit           finished = 1'b0;
   carrier_cfg_t cfg [4];
   context_t     ctx_table [2][256];
   ue_ref_t      pool [$];
 
-  // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // PARTS
+  // A run holds one test or several joined by commas (+test=beams,sharing), each a part of the run with the
+  // seed of the run. Every test has an initial block of its own below that waits for its part, so that each
+  // test body is built as a function of its own.
+  string   part_names [$];
+  int      part = -1;                         // index of the test now running, -1 between parts
+  int      parts_done = 0;
+  realtime part_start = 0;
+  bit      part_reported = 1'b1;
+  int      grant_latency_all = 0;             // the largest grant latency of all parts
+
+  function automatic int test_index(string name);
+    case (name)
+      "workload":   return 0;
+      "levels":     return 1;
+      "hash":       return 2;
+      "codedbits":  return 3;
+      "config":     return 4;
+      "centre":     return 5;
+      "beams":      return 6;
+      "sharing":    return 7;
+      "settings":   return 8;
+      "stalls":     return 9;
+      "reset_core": return 10;
+      "reset_ring": return 11;
+      "ring":       return 12;
+      default:      return -1;
+    endcase
+  endfunction
+
+  function automatic void split_parts(string text);
+    string name;
+    part_names.delete();
+    name = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ",") begin
+        part_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, text.substr(i, i)};
+      end
+    end
+    part_names.push_back(name);
+  endfunction
+
+  // The state in which every part starts: the seed, a new model, no contexts and plain carriers.
+  function automatic void fresh_state();
     void'($urandom(seed));
     model = new();
     foreach (ctx_table[p, u])
       ctx_table[p][u] = '{rnti: 16'd0, n_id: 0, distributed: 1'b0, bitmap: 24'd0, valid: 1'b0};
     foreach (cfg[c])
       cfg[c] = plain_cfg(c);
-    $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+    pool.delete();
+  endfunction
 
-    case (test_name)
-      "workload":   test_workload();
-      "levels":     test_levels();
-      "hash":       test_hash();
-      "codedbits":  test_codedbits();
-      "config":     test_config();
-      "centre":     test_centre();
-      "beams":      test_beams();
-      "sharing":    test_sharing();
-      "settings":   test_settings();
-      "stalls":     test_stalls();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "ring":       test_ring();
-      default:      fail("bench", {"unknown test ", test_name});
-    endcase
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_parts(test_name);
+    foreach (part_names[i])
+      for (int j = 0; j < i; j++)
+        if (part_names[j] == part_names[i])
+          part_names[i] = {part_names[i], " (twice)"};
+    foreach (part_names[i]) begin
+      if (i > 0)
+        restart();
+      fresh_state();
+      $display("run test=%s seed=%0d period_ns=%0.3f", part_names[i], seed, period_ns);
+      if (test_index(part_names[i]) < 0) begin
+        fail("bench", {"unknown test ", part_names[i]});
+        finish_run();
+      end
+      part_start = $realtime;
+      part_reported = 1'b0;
+      part = test_index(part_names[i]);
+      wait (parts_done == i + 1);
+      part = -1;
+      report_part();
+    end
     finish_run();
   end
+
+  // TESTS
+  // One initial block per test, each started by its part.
+  initial begin wait (part == 0);  test_workload();   parts_done++; end
+  initial begin wait (part == 1);  test_levels();     parts_done++; end
+  initial begin wait (part == 2);  test_hash();       parts_done++; end
+  initial begin wait (part == 3);  test_codedbits();  parts_done++; end
+  initial begin wait (part == 4);  test_config();     parts_done++; end
+  initial begin wait (part == 5);  test_centre();     parts_done++; end
+  initial begin wait (part == 6);  test_beams();      parts_done++; end
+  initial begin wait (part == 7);  test_sharing();    parts_done++; end
+  initial begin wait (part == 8);  test_settings();   parts_done++; end
+  initial begin wait (part == 9);  test_stalls();     parts_done++; end
+  initial begin wait (part == 10); test_reset_core(); parts_done++; end
+  initial begin wait (part == 11); test_reset_ring(); parts_done++; end
+  initial begin wait (part == 12); test_ring();       parts_done++; end
+
+  // BETWEEN PARTS
+  // Both reset pins fall as in core_reset and ring_reset and stay low. The next part starts one picosecond
+  // after the next time at which both clocks stand as they do at time 0 (a multiple of both periods), and
+  // every variable of the bench takes its initial value again, so the part draws the same random numbers at
+  // the same clock edges as a run of its own.
+  task automatic restart();
+    realtime edge_time;
+    longint  clk_ps;
+    longint  common_ps;
+    longint  now_ps;
+    longint  a;
+    longint  b;
+    longint  r;
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = 1'b0;
+    @(posedge ring_clk);
+    #(5ns);
+    ring_rst_n = 1'b0;
+    repeat (8)
+      @(posedge ring_clk);
+    a = clk_ps;
+    b = 20000;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    common_ps = clk_ps / a * 20000;
+    now_ps = longint'($realtime * 1000.0);
+    #(((now_ps / common_ps + 1) * common_ps + 1 - now_ps) * 1ps);
+    u_core.restart();
+    u_ring.restart();
+    shared_restart();
+    core_reset_id = 0;
+  endtask
 
   // WATCHDOG
   initial begin
@@ -272,20 +381,20 @@ module epdcch_tb;
         $display("stopping after %0d errors", error_count);
         finish_run();
       end
-      if ($realtime > DEADLINE_US * 1000.0 * 1ns) begin
+      if (part >= 0 && $realtime - part_start > DEADLINE_US * 1000.0 * 1ns) begin
         fail("watchdog", $sformatf("%s still running after %0.0f us: %0d DCIs queued, %0d responses due, %0d subframes closed, %0d grants without bits, %0d ring frames queued",
-                                   test_name, DEADLINE_US, u_core.dci_q.size(), u_core.exp_q.size(),
+                                   part_names[parts_done], DEADLINE_US, u_core.dci_q.size(), u_core.exp_q.size(),
                                    u_core.closed_q.size(), u_core.enc_list.size(), u_ring.send_q.size()));
         finish_run();
       end
     end
   end
 
-  // END OF RUN
-  task automatic finish_run();
-    if (finished)
+  // END OF A PART AND OF THE RUN
+  function automatic void report_part();
+    if (part_reported)
       return;
-    finished = 1'b1;
+    part_reported = 1'b1;
     $display("summary: %0d requests, %0d closes, %0d grants, blocks %0d/%0d/%0d/%0d/%0d, %0d mapped, %0d REs, %0d REs on previous weights, %0d coded-bit beats, %0d dropped beats, %0d weight words, %0d closes held",
              u_core.n_requests, u_core.n_closes, u_core.n_grants, u_core.n_blocks[1], u_core.n_blocks[2],
              u_core.n_blocks[3], u_core.n_blocks[4], u_core.n_blocks[5], u_core.n_mapped, u_core.n_res,
@@ -295,8 +404,8 @@ module epdcch_tb;
              u_ring.latency_min, u_ring.latency_max);
     $display("summary: grant latency %0d over %0d uncontended grants, %0d with earlier responses streaming",
              u_core.latency_max, u_core.latency_count, u_core.stream_latency_max);
-
-    $display("FIGURE grant_latency %0d", u_core.latency_max);
+    if (u_core.latency_max > grant_latency_all)
+      grant_latency_all = u_core.latency_max;
     if (u_core.latency_count == 0)
       fail("grant_latency", "no uncontended grant was measured");
     else if (u_core.latency_max > 10)
@@ -304,7 +413,14 @@ module epdcch_tb;
     if (u_core.stream_latency_max > 10)
       fail("grant_latency_stream", $sformatf("%0d cycles from request to grant behind other responses",
                                              u_core.stream_latency_max));
+  endfunction
 
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    report_part();
+    $display("FIGURE grant_latency %0d", grant_latency_all);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -2024,19 +2140,22 @@ module epdcch_tb;
       u_core.bogus(i % 4, 2, 31 - i);
     for (int i = 0; i < 40; i++)
       u_core.bw_q.push_back('{beam: 8'd7, word: 3'(i % 8), last: 1'b0, data: {$urandom, $urandom}});
-    fork
-      core_reset(900);
-      begin
-        // ring writes that the core must refuse while it is in reset
-        #(250ns);
-        late = random_context(4);
-        ctx_table[0][250] = late;
-        void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(late)));
-        void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, late.bitmap}));
-        go = u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(0, 250, 1'b1));
-        commit = u_ring.post(1'b1, ADDR_COMMIT, 32'd0);
-      end
-    join
+    // One statement, so that the simulator keeps the fork and its join in one function.
+    if (part >= 0) begin
+      fork
+        core_reset(900);
+        begin
+          // ring writes that the core must refuse while it is in reset
+          #(250ns);
+          late = random_context(4);
+          ctx_table[0][250] = late;
+          void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(late)));
+          void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, late.bitmap}));
+          go = u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(0, 250, 1'b1));
+          commit = u_ring.post(1'b1, ADDR_COMMIT, 32'd0);
+        end
+      join
+    end
     u_ring.wait_op(go);
     u_ring.wait_op(commit);
     if (go.retries == 0)
@@ -2113,48 +2232,51 @@ module epdcch_tb;
     configure();
     make_pool(30, 0, 200, 0);
 
-    fork
-      traffic(12, 6, 40);
-      begin
-        // ring traffic, then a context write the core takes just before the ring reset
-        u_core.wait_cycles(3000);
-        for (int i = 0; i < 20; i++) begin
-          void'(u_ring.post(1'b0, 12'($urandom_range(0, 63))));
-          void'(u_ring.post(1'b1, carrier_addr($urandom_range(0, 3), $urandom_range(0, 2)), $urandom));
-          void'(u_ring.post(1'b1, 12'($urandom_range(0, 4095)), $urandom, $urandom_range(1, 3)));
-        end
-        u_ring.wait_idle();
-        late = random_context(4);
-        ctx_table[1][251] = late;
-        executed = ctx_go_executed;
-        void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(late)));
-        void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, late.bitmap}));
-        go = u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(1, 251, 1'b1));
-        for (int i = 0; i < 8; i++)
-          void'(u_ring.post(1'b0, ADDR_ID));
-        while (ctx_go_executed == executed)
-          @(negedge ring_clk);
-        repeat (2)
-          @(negedge ring_clk);
+    // One statement, so that the simulator keeps the fork and its join in one function.
+    if (part >= 0) begin
+      fork
+        traffic(12, 6, 40);
+        begin
+          // ring traffic, then a context write the core takes just before the ring reset
+          u_core.wait_cycles(3000);
+          for (int i = 0; i < 20; i++) begin
+            void'(u_ring.post(1'b0, 12'($urandom_range(0, 63))));
+            void'(u_ring.post(1'b1, carrier_addr($urandom_range(0, 3), $urandom_range(0, 2)), $urandom));
+            void'(u_ring.post(1'b1, 12'($urandom_range(0, 4095)), $urandom, $urandom_range(1, 3)));
+          end
+          u_ring.wait_idle();
+          late = random_context(4);
+          ctx_table[1][251] = late;
+          executed = ctx_go_executed;
+          void'(u_ring.post(1'b1, ADDR_CTX_A, ctx_a_word(late)));
+          void'(u_ring.post(1'b1, ADDR_CTX_B, {8'd0, late.bitmap}));
+          go = u_ring.post(1'b1, ADDR_CTX_GO, ctx_go_word(1, 251, 1'b1));
+          for (int i = 0; i < 8; i++)
+            void'(u_ring.post(1'b0, ADDR_ID));
+          while (ctx_go_executed == executed)
+            @(negedge ring_clk);
+          repeat (2)
+            @(negedge ring_clk);
 
-        // ring reset in mid-traffic, frames offered all through it
-        moves = u_core.n_gnt_moves + u_core.n_res;
-        u_ring.junk_in_reset = 1'b1;
-        void'(u_ring.post(1'b0, carrier_addr(0, 0)));
-        ring_reset(12);
-        u_ring.junk_in_reset = 1'b0;
-        u_ring.wait_idle();
-        if (u_core.n_gnt_moves + u_core.n_res == moves)
-          fail("reset_ring_core", "core traffic stopped during the ring reset");
-        for (int c2 = 0; c2 < 4; c2++) begin
-          u_ring.read(carrier_addr(c2, 0), value);
-          if (value != 0)
-            fail("reset_ring_registers", $sformatf("CELL of carrier %0d reads 0x%08h after the ring reset", c2, value));
+          // ring reset in mid-traffic, frames offered all through it
+          moves = u_core.n_gnt_moves + u_core.n_res;
+          u_ring.junk_in_reset = 1'b1;
+          void'(u_ring.post(1'b0, carrier_addr(0, 0)));
+          ring_reset(12);
+          u_ring.junk_in_reset = 1'b0;
+          u_ring.wait_idle();
+          if (u_core.n_gnt_moves + u_core.n_res == moves)
+            fail("reset_ring_core", "core traffic stopped during the ring reset");
+          for (int c2 = 0; c2 < 4; c2++) begin
+            u_ring.read(carrier_addr(c2, 0), value);
+            if (value != 0)
+              fail("reset_ring_registers", $sformatf("CELL of carrier %0d reads 0x%08h after the ring reset", c2, value));
+          end
+          u_core.wait_cycles(2000);
+          u_ring.quiet();
         end
-        u_core.wait_cycles(2000);
-        u_ring.quiet();
-      end
-    join
+      join
+    end
 
     // the context written before the reset is in use
     if (!model.ctx_usable(1, 251))
@@ -2170,23 +2292,26 @@ module epdcch_tb;
 
     // a second ring reset right after a commit was taken
     executed = commit_executed;
-    fork
-      traffic(22, 4, 40);
-      begin
-        // the same configuration again, so subframes opening around the commit map alike on either bank
-        for (int c2 = 0; c2 < 4; c2++)
-          for (int offset = 0; offset < 6; offset++)
-            void'(u_ring.post(1'b1, carrier_addr(c2, offset), cfg_word(cfg[c2], offset)));
-        void'(u_ring.post(1'b1, ADDR_COMMIT, 32'd0, 0, 1'b1, 1'b1));
-        while (commit_executed == executed)
-          @(negedge ring_clk);
-        repeat (3)
-          @(negedge ring_clk);
-        ring_reset(4);
-        u_ring.wait_idle();
-        u_ring.quiet();
-      end
-    join
+    // One statement, so that the simulator keeps the fork and its join in one function.
+    if (part >= 0) begin
+      fork
+        traffic(22, 4, 40);
+        begin
+          // the same configuration again, so subframes opening around the commit map alike on either bank
+          for (int c2 = 0; c2 < 4; c2++)
+            for (int offset = 0; offset < 6; offset++)
+              void'(u_ring.post(1'b1, carrier_addr(c2, offset), cfg_word(cfg[c2], offset)));
+          void'(u_ring.post(1'b1, ADDR_COMMIT, 32'd0, 0, 1'b1, 1'b1));
+          while (commit_executed == executed)
+            @(negedge ring_clk);
+          repeat (3)
+            @(negedge ring_clk);
+          ring_reset(4);
+          u_ring.wait_idle();
+          u_ring.quiet();
+        end
+      join
+    end
     traffic(26, 2, 30);
     if (u_ring.reset_count < 3)
       fail("reset_ring_cover", "the ring resets did not all take effect");
