@@ -81,9 +81,9 @@
       "+test=levels",
       "+test=hash",
       "+test=codedbits",
-      "+test=config",
+      "+test=config,settings",
       "+test=centre",
-      "+test=beams",
+      "+test=beams,sharing",
       "+test=stalls",
       "+test=reset_core",
       "+test=reset_ring",

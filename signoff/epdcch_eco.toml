@@ -60,14 +60,6 @@ scheme = "qualified"
 from = ["u_ring.u_node.g_carrier*", "u_ring.u_node.held_*"]
 reason = "shadow registers and the held context copy stay still while their request is up; the core takes them through clock gates enabled from the synchronized request"
 
-# MORE BENCH RUNS
-# design.json holds twelve runs at most, so the two runs that came after them stand here. They count
-# for coverage and mutants, not for the bench and gate-level checks.
-[[extra_bench]]
-top = "epdcch_tb"
-files = ["model/epd_model.sv", "tb/epd_tb_pkg.sv", "tb/epd_tb_core.sv", "tb/epd_tb_ring.sv", "tb/epdcch_tb.sv"]
-plusargs = ["+test=sharing", "+test=settings"]
-
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "epd_hash"
