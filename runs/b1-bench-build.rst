@@ -74,8 +74,8 @@ Build times
      - 937 s (16 units)
      - 186 s (13 units)
    * - Sign-off bench check (build and twelve runs)
-     - 830 s (``--only bench``)
-     - see below
+     - 830 s (``--only bench``, alone)
+     - 83 s and 61 s after the design check, both levels side by side (75a680b)
 
 Sign-off builds the bench several times in a whole run (bench, coverage with its own options, mutants, and the
 gate-level bench per netlist), and CI builds it for the bench, coverage and mutant checks, so each of those builds
