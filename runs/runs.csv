@@ -15,3 +15,4 @@ r8,2026-12-23,f5e2995,whole sign-off of both levels,+65.7,0,+11.3,0,0 (DRC pass)
 e1,2026-12-23,f5e2995,ECO on the r8 frozen database + whole sign-off,+62.2,0,+11.4,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch_eco (28 passed) on the updated kit; 0 banned instances; 0 cells added or resized; every own check passes (e1-kit-update-eco.rst)
 r9,2026-12-23,89d99bc,whole sign-off of the frozen level (release 1.0.1),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (28 passed incl. lock) and every own check; routed DEF byte for byte that of r8; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 101 106); runs/signoff.csv unchanged (r9-release-1.0.1.rst)
 b1,2026-12-23,b5c25be and 75a680b (bench only),bench build and runs; gatesim on the r9 netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench compile 836.5 s -> 50.1 s alone (largest unit 830.2 s -> 42.5 s); 14 tests in 12 runs with the same lines as alone before; gatesim 24 of 24 at both levels (b1-bench-build.rst)
+r10,2026-12-23,0c15afd,whole sign-off of both levels (release 1.0.2),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (29 passed) and epdcch_eco (30 passed; SS_update +62.2 ps; FF_update hold +11.4 ps) with lock and record; --release passes too; every own check on both; DEF the same bytes as r8; 14 tests in 12 runs at gatesim 24 of 24; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 101 106); 2 h 06 min (r10-release-1.0.2.rst)
