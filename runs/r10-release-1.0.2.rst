@@ -188,3 +188,13 @@ r10 counts two checks more at each level than r8: ``lock`` (the locked limits st
 ``record`` (r8 ran with ``--record``). ``record`` passed 19 of 19 at each level, so no recorded figure moved and
 ``runs/signoff.csv`` is not renewed. The SRAM views are typical only, so paths through the memories, the power and
 the IR drop are estimates, as sign-off notes.
+
+CI
+--
+
+``.ci/run`` on a clean clone of cf52f15 (0c15afd with this record and the README), with an empty ``HOME`` and
+nothing else running on the machine: 7 passed, 0 failed, in 626 s (10 minutes; 843 s on 75a680b in run b1). Sign-off's
+lock, design, bench, coverage and mutant checks take most of it (``lock`` not applicable without the locked limits
+beside the clone; bench 78 s, coverage 534 s, mutants 603 s from its start); the model's self-test (20 s), the flow
+through global placement (158 s), the floorplan's bad case (1 s), the early check of each level (142 s and 146 s)
+and the kit update (66 s) run beside it. CI drew the same four mutant survivors as r10.
