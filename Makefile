@@ -1,26 +1,42 @@
 include tools/tools.mk
 
 DESIGN_JSON ?= design.json
-BUILD := build/epdcch
+
+# LEVELS
+# The level that the own checks and the sign-off judge: epdcch, epdcch_eco (the kit-update ECO of
+# epdcch) or epdcch_compact (the compact derivative, a layout of its own on the updated kit). The
+# flow's stages build epdcch, or epdcch_compact when that is the level.
+LEVEL ?= epdcch
+LEVEL_BUILD = build/$(LEVEL)
+ifeq ($(LEVEL),epdcch_compact)
+FLOW_LEVEL := epdcch_compact
+LEVEL_INPUTS := build/kit_update/manifest.txt
+DOC_PREFIX := compact_
+else
+FLOW_LEVEL := epdcch
+LEVEL_INPUTS :=
+DOC_PREFIX :=
+endif
+BUILD := build/$(FLOW_LEVEL)
 export BUILD_DIR := $(BUILD)
+export FLOW_LEVEL
 
 TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 # RTL paths count from the folder of DESIGN_JSON, so that a copy of another commit can be built.
 RTL_FILES := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/dont_use.tcl flow/levels/$(FLOW_LEVEL).tcl $(LEVEL_INPUTS)
 OPENROAD_RUN = openroad -exit -no_splash -threads 4
 OWN_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
 	check-floorplan-final
 ECO_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
 	check-macro-places
+COMPACT_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share check-scan-chains check-banned-cells \
+	check-floorplan-final check-scan-select
 
-# The level that the own checks and the sign-off judge: epdcch, or LEVEL=epdcch_eco on the updated kit.
-LEVEL ?= epdcch
-LEVEL_BUILD = build/$(LEVEL)
 
 .PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
-	check-floorplan-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
-	check-macro-places check-macro-places-bad eco-equiv-bad
+	check-floorplan-bad check-floorplan-compact-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+	check-macro-places check-macro-places-bad eco-equiv-bad check-scan-select check-scan-select-bad
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -37,7 +53,7 @@ place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/repair.odb
 gds: $(BUILD)/final.gds
-picture: doc/floorplan.png doc/layout.png
+picture: doc/$(DOC_PREFIX)floorplan.png doc/$(DOC_PREFIX)layout.png
 
 # The CI flow: through global placement and scan stitching, then the constraint, macro and supply
 # checks, the floorplan check and the equivalence of the stitched netlist with the RTL.
@@ -102,16 +118,16 @@ unit-sizes: $(BUILD)/synth.v
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database; its stamp covers that database's content.
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v constraints/func.sdc
-$(BUILD)/pdn.sum: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v constraints/func.sdc $(LEVEL_INPUTS)
+$(BUILD)/pdn.sum: $(BUILD)/floorplan.odb $(if $(filter epdcch_compact,$(FLOW_LEVEL)),build/epdcch/final.def flow/ordered_pins.tcl)
 $(BUILD)/scan_swap.sum: $(BUILD)/pdn.odb
 $(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb constraints/func.sdc flow/port_buffers.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb constraints/func.sdc flow/port_buffers.tcl
 
 # From the clock tree on, both modes are timed at the slow and fast corners.
-MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl
-$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl
+MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl $(if $(filter epdcch_compact,$(FLOW_LEVEL)),constraints/shift_scan_select.sdc)
+$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl $(if $(filter epdcch_compact,$(FLOW_LEVEL)),flow/scan_restitch.tcl)
 $(BUILD)/global_route.sum: $(BUILD)/cts.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(MODE_FILES)
 $(BUILD)/repair.sum: $(BUILD)/hold.odb $(MODE_FILES) flow/port_buffers.tcl flow/reroute.tcl
@@ -178,7 +194,7 @@ PNG_WRITE := convert -define png:exclude-chunks=date,time
 
 # The layout tool draws no pictures, so OpenROAD draws the routed layout from the DEF. The committed
 # copy is cut to 48 colours, which keeps it near 150 kB.
-doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+doc/$(DOC_PREFIX)layout.png: $(BUILD)/final.def flow/picture.tcl
 	@echo "[picture] flow/picture.tcl"
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; exit 1; }
 	@$(PNG_WRITE) $(BUILD)/layout.png -colors 48 PNG8:$@
@@ -187,7 +203,7 @@ doc/layout.png: $(BUILD)/final.def flow/picture.tcl
 # Cells shaded by unit, flow-added cells by kind as the cell account sorts them, SRAMs by group and
 # ports by edge, drawn from the DEF. The committed copy keeps 128 colours without dithering, so that
 # every legend colour survives, near 60 kB.
-doc/floorplan.png: $(BUILD)/final.def $(BUILD)/synth.v flow/floorplan_picture.py scripts/cell_account.py
+doc/$(DOC_PREFIX)floorplan.png: $(BUILD)/final.def $(BUILD)/synth.v flow/floorplan_picture.py scripts/cell_account.py
 	@echo "[picture] flow/floorplan_picture.py"
 	@python3 flow/floorplan_picture.py $(BUILD)/final.def $(BUILD)/synth.v $(BUILD)/floorplan.png > $(BUILD)/logs/floorplan_picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/floorplan_picture.log; exit 1; }
 	@grep -E 'unit|macros|cells' $(BUILD)/logs/floorplan_picture.log
@@ -199,7 +215,7 @@ doc/floorplan.png: $(BUILD)/final.def $(BUILD)/synth.v flow/floorplan_picture.py
 # and never rebuilt here. The bad case renames a hold buffer and gives a clock buffer a hold
 # buffer's master, and the account must fail on both.
 cell-account:
-	python3 scripts/cell_account.py --def $(BUILD)/final.def --netlist $(BUILD)/synth.v --out doc/cell_account.inc
+	python3 scripts/cell_account.py --def $(BUILD)/final.def --netlist $(BUILD)/synth.v --out doc/$(DOC_PREFIX)cell_account.inc
 
 cell-account-bad:
 	@mkdir -p build/cases
@@ -208,11 +224,11 @@ cell-account-bad:
 	@grep '^  ' build/cases/$@.log; test "$$(grep -c '^  ' build/cases/$@.log)" = 2 || { echo "$@: the account did not name both cells"; exit 1; }
 
 # HAND-OFF VIEWS
-# Both levels, the frozen one first. The files in each views folder are named after the level, and
-# the cell in every one of them is epdcch, so that the integrating level takes either level by its
+# Every level, the frozen one first. The files in each views folder are named after the level, and
+# the cell in every one of them is epdcch, so that the integrating level takes any level by its
 # file names alone.
 views:
-	@for level in epdcch epdcch_eco; do \
+	@for level in epdcch epdcch_eco epdcch_compact; do \
 	  $(MAKE) --no-print-directory views-level LEVEL=$$level || exit 1; \
 	done
 
@@ -227,6 +243,12 @@ ifeq ($(LEVEL),epdcch_eco)
 VIEW_CORNERS := SS_update TT_update FF_update
 VIEW_DB = $(LEVEL_BUILD)/eco.odb
 VIEW_SOURCE = $(LEVEL_BUILD)/final.def
+VIEW_KIT = $(KIT_UPDATE)/manifest.txt
+VIEW_RUN = KIT_UPDATE_DIR=$(KIT_UPDATE)
+else ifeq ($(LEVEL),epdcch_compact)
+VIEW_CORNERS := SS_update TT_update FF_update
+VIEW_DB = $(LEVEL_BUILD)/finish.odb
+VIEW_SOURCE = $(LEVEL_BUILD)/final.spef
 VIEW_KIT = $(KIT_UPDATE)/manifest.txt
 VIEW_RUN = KIT_UPDATE_DIR=$(KIT_UPDATE)
 else
@@ -368,13 +390,36 @@ check-floorplan-bad:
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi; \
 	  echo "check-floorplan-bad: the check failed, as it must"
 
+# The check at the compact outline, on its own floorplan with a weight macro moved in front of the RE
+# output pins, where the pin keep-out must fail.
+check-floorplan-compact-bad:
+	@$(MAKE) --no-print-directory LEVEL=epdcch_compact build/epdcch_compact/detail_place.odb
+	@mkdir -p build/cases
+	@echo "[check_floorplan] tests/cases/compact_floorplan"
+	@CASE_SOURCE=build/epdcch_compact/detail_place.odb CASE_DB=build/cases/compact_macro_moved.odb FLOW_LEVEL=epdcch_compact \
+	  $(PNR_RUN) tests/cases/compact_floorplan/make_case.tcl > build/cases/compact_macro_moved.log 2>&1 || { tail -n 20 build/cases/compact_macro_moved.log; exit 1; }
+	@CHECK_DB=build/cases/compact_macro_moved.odb FLOW_LEVEL=epdcch_compact $(PNR_RUN) scripts/check_floorplan.tcl > build/cases/check_compact_macro_moved.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan):' build/cases/check_compact_macro_moved.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-compact-bad: the check passed a bad floorplan"; exit 1; fi; \
+	  grep -q 'inside the keep-out of pin' build/cases/check_compact_macro_moved.log || { echo "check-floorplan-compact-bad: the pin keep-out did not fail"; exit 1; }; \
+	  echo "check-floorplan-compact-bad: the check failed, as it must"
+
 # EQUIVALENCE
-$(BUILD)/equiv.sum: $(BUILD)/scan_stitch.odb FORCE
-	$(call stamp,$(BUILD)/scan_stitch.v $(BUILD)/synth.v $(BUILD)/synth.sum tools/equiv.sh,$(EQUIV_VERSION))
+# The stitched netlist against the RTL: after the stitch by location, or at the compact level after
+# the stitch by clock-tree leaf.
+ifeq ($(FLOW_LEVEL),epdcch_compact)
+EQUIV_STAGE := cts
+EQUIV_NETLIST := cts_stitch.v
+else
+EQUIV_STAGE := scan_stitch
+EQUIV_NETLIST := scan_stitch.v
+endif
+$(BUILD)/equiv.sum: $(BUILD)/$(EQUIV_STAGE).odb FORCE
+	$(call stamp,$(BUILD)/$(EQUIV_NETLIST) $(BUILD)/synth.v $(BUILD)/synth.sum tools/equiv.sh,$(EQUIV_VERSION))
 
 $(BUILD)/equiv.pass: $(BUILD)/equiv.sum
-	@echo "[equiv] scan_stitch.v against the RTL"
-	@$(EQUIV_RUN) $(TOP) $(BUILD) $(BUILD)/scan_stitch.v > $(BUILD)/logs/equiv.log 2>&1 || { tail -n 30 $(BUILD)/logs/equiv.log; echo "equiv: failed, see $(BUILD)/logs/equiv.log"; exit 1; }
+	@echo "[equiv] $(EQUIV_NETLIST) against the RTL"
+	@$(EQUIV_RUN) $(TOP) $(BUILD) $(BUILD)/$(EQUIV_NETLIST) > $(BUILD)/logs/equiv.log 2>&1 || { tail -n 30 $(BUILD)/logs/equiv.log; echo "equiv: failed, see $(BUILD)/logs/equiv.log"; exit 1; }
 	@tail -n 3 $(BUILD)/logs/equiv.log
 	@touch $@
 
@@ -388,19 +433,26 @@ SIGNOFF_STEPS := gds timing picture cell-account signoff-run $(OWN_CHECKS)
 ifeq ($(LEVEL),epdcch_eco)
 SIGNOFF_STEPS := check-kit-update eco signoff-run $(ECO_CHECKS)
 endif
+ifeq ($(LEVEL),epdcch_compact)
+SIGNOFF_STEPS := check-kit-update gds timing picture cell-account signoff-run $(COMPACT_CHECKS)
+endif
 
-# Both levels, the frozen one first and the ECO on its result. Every step runs even when one before it
-# failed, and each level ends on its own summary.
+# The three levels: the frozen one first, the ECO on its result, then the compact derivative. Every
+# step runs even when one before it failed, and each level ends on its own summary.
+SIGNOFF_LEVELS := epdcch epdcch_eco epdcch_compact
 signoff:
 	@failed=""; \
-	for level in epdcch epdcch_eco; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "##### $$level"; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
 	echo "##### summary"; \
-	for level in epdcch epdcch_eco; do grep -h -E '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -n 1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(grep -h -E '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
-	echo "signoff: both levels passed every step"
+	echo "signoff: all three levels passed every step"
 
 signoff-level:
 	@rm -f $(LEVEL_BUILD)/logs/check-*.log build/signoff/$(LEVEL).log; failed=""; \
@@ -443,7 +495,7 @@ endef
 
 # The ECO level's layout is timed and simulated with the updated kit.
 FINAL = DEF=$(LEVEL_BUILD)/final.def NETLIST=$(LEVEL_BUILD)/final.v BUILD_DIR=$(LEVEL_BUILD) \
-	$(if $(filter epdcch_eco,$(LEVEL)),KIT_UPDATE_DIR=$(KIT_UPDATE))
+	$(if $(filter epdcch_eco epdcch_compact,$(LEVEL)),KIT_UPDATE_DIR=$(KIT_UPDATE))
 
 check-scan-shift: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.v
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
@@ -482,6 +534,16 @@ check-banned-cells: $(LEVEL_BUILD)/final.def
 
 check-banned-cells-bad:
 	$(call own_check_bad,$@,DEF=tests/cases/kit_update_cells.def tclsh signoff/scripts/banned_cells.tcl)
+
+# Every scan flop's SE on the scan_en tree, and scan_en held high in shift: the structure behind the
+# shift mode's exception on the D pins between the two clocks.
+check-scan-select: $(LEVEL_BUILD)/final.def
+	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_select.tcl)
+
+check-scan-select-bad: $(BUILD)/final.def
+	@mkdir -p build/cases
+	@awk -f tests/cases/scan_select_bad/inverted_enable.awk $(BUILD)/final.def $(BUILD)/final.def > build/cases/scan_select_bad.def
+	$(call own_check_bad,$@,DEF=build/cases/scan_select_bad.def BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_select.tcl)
 
 # Every macro of the ECO layout at its place and orientation in the frozen layout, whose DEF is no
 # prerequisite, so that this check never rebuilds the frozen level.
@@ -534,7 +596,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad $(addsuffix -bad,$(OWN_CHECKS)) check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
+check-bad: check-floorplan-bad check-floorplan-compact-bad $(addsuffix -bad,$(OWN_CHECKS)) check-scan-select-bad check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -3,7 +3,7 @@ source flow/settings.tcl
 read_db $build_dir/detail_place.odb
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock wires are estimated on M5, where the trunk runs, rather than at the kit's average.
@@ -97,13 +97,22 @@ foreach item $sram_clocks {
     puts [format "cts: %s fed beside %s, %.1f um from it" $sram [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
+# SCAN CHAINS AGAIN
+# The netlist after the new stitch is the one that the equivalence check takes at this level.
+if {$restitch_after_tree} {
+    source flow/scan_restitch.tcl
+    write_verilog -remove_cells [list $tap_cell] $build_dir/cts_stitch.v
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, which the constraints find once the tree is
 # built. The SRAMs' hold margin is set again after them, so that it stands over the constraints'
 # own uncertainty.
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc
+foreach file $shift_sdc_files {
+    read_sdc -mode shift $file
+}
 free_scan_enable
 foreach mode {func shift} {
     set_mode $mode
@@ -113,15 +122,14 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup repair leaves out its last gasp, which would move registers between leaves of the tree and
-# spend the skew that the port budgets count on. Every end keeps 5 ps of hold in hand for the
-# step from estimates to extraction. Hold buffers can break slew limits (a weak one before three
-# SRAM data pins read 370 ps), so design rules and hold are repaired once more and design rules
-# last.
+# spend the skew that the port budgets count on. Every end keeps the level's hold margin. Hold
+# buffers can break slew limits (a weak one before three SRAM data pins read 370 ps), so design
+# rules and hold are repaired once more and design rules last.
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $tree_hold_margin
 repair_design
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $tree_hold_margin
 repair_design
 source flow/port_buffers.tcl
 buffer_bare_ports

@@ -7,7 +7,7 @@ read_db $build_dir/scan_stitch.odb
 read_sdc $sdc_file
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

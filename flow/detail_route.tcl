@@ -4,7 +4,7 @@ read_db $build_dir/global_route.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
@@ -31,7 +31,7 @@ write_def $build_dir/detail_route.def
 
 # REPORTS
 # Timing on extracted wires; the repair stage mends what misses, and sign-off extracts afresh.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules -for_timing
 foreach scene $scenes {
     report_clock_latency -corner $scene > $reports/detail_route_latency_$scene.txt
     report_checks -scenes $scene -path_delay max -group_path_count 5 > $reports/detail_route_setup_$scene.txt

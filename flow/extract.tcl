@@ -5,9 +5,9 @@ source flow/settings.tcl
 # the Liberty units loaded first.
 read_liberty [lindex $liberty_files 0]
 read_db $build_dir/final.odb
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 puts [format "extract: V1 cut %.1f ohm" [[[ord::get_db_tech] findLayer V1] getResistance]]
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

@@ -9,7 +9,7 @@ foreach file $liberty_files {
 read_verilog $build_dir/synth.v
 link_design $design_top
 read_sdc $sdc_file
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -34,9 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at 53% and is 1.3 times as wide as it is tall. Sizes snap to
-# 1.08 um, four rows and twenty sites.
-set utilization 0.53
+# The core holds cells and macros at the level's utilization and is 1.3 times as wide as it is
+# tall. Sizes snap to 1.08 um, four rows and twenty sites.
 set aspect 1.3
 set grid 1.08
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -259,15 +258,18 @@ foreach inst [concat $weights $contexts $hash_states $records $coded_bits] {
 }
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
 
-set_io_pin_constraint -pin_names [concat [get_ports dci_*] [get_ports gnt_*]] -region left:$band_mid-$band_y1
-set_io_pin_constraint -pin_names [concat [get_ports cb_*] [get_ports bw_*]] -region left:$band_y0-$band_mid
-set_io_pin_constraint -pin_names [get_ports re_*] -region right:*
-# The centre pins keep a halo's width from the macros beside them, so that no pin shape overhangs one.
-set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n ring_in* ring_out*}] \
-    -region top:[expr {$north_west_end + $halo}]-[expr {$north_east_x - $halo}]
-set_io_pin_constraint -pin_names [get_ports scan_*] \
-    -region bottom:[expr {$south_west_end + $halo}]-[expr {$south_east_x - $halo}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.16
+# A level that keeps the released pin order places its pins once the supply straps stand.
+if {$ordered_pins eq ""} {
+    set_io_pin_constraint -pin_names [concat [get_ports dci_*] [get_ports gnt_*]] -region left:$band_mid-$band_y1
+    set_io_pin_constraint -pin_names [concat [get_ports cb_*] [get_ports bw_*]] -region left:$band_y0-$band_mid
+    set_io_pin_constraint -pin_names [get_ports re_*] -region right:*
+    # The centre pins keep a halo's width from the macros beside them, so that no pin shape overhangs one.
+    set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n ring_in* ring_out*}] \
+        -region top:[expr {$north_west_end + $halo}]-[expr {$north_east_x - $halo}]
+    set_io_pin_constraint -pin_names [get_ports scan_*] \
+        -region bottom:[expr {$south_west_end + $halo}]-[expr {$south_east_x - $halo}]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.16
+}
 
 # The starting figures stay with the database for the floorplan check.
 odb::dbDoubleProperty_create $block start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

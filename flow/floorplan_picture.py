@@ -93,8 +93,10 @@ with open(def_file) as handle:
             words = line.split()
             if words[0] == "-":
                 pin = None if "POWER" in words or "GROUND" in words else words[1]
+            elif pin and "LAYER" in words:
+                pin_layer = words[words.index("LAYER") + 1]
             elif pin and ("PLACED" in words or "FIXED" in words):
-                pins.append((pin, int(words[3]), int(words[4])))
+                pins.append((pin, int(words[3]), int(words[4]), pin_layer))
         elif section == "NETS":
             if line.startswith("    - "):
                 net = re.findall(r"\( (\S+) \S+ \)", line)
@@ -268,10 +270,12 @@ tick = micron(4)
 half = micron(0.25)
 gap = micron(4)
 buses = {}
-for name, x, y in pins:
+edge_pins = {}
+for name, x, y, layer in pins:
     edge = min([("west", x - die.left), ("east", die.right - x), ("south", y - die.bottom), ("north", die.top - y)],
                key=lambda pair: pair[1])[0]
     buses.setdefault(edge, {}).setdefault(name.split("_")[0], []).append((x, y))
+    edge_pins.setdefault(edge, []).append((y if edge in ("west", "east") else x, layer))
 
 for edge, edge_buses in buses.items():
     names = []
@@ -321,6 +325,19 @@ left.append((None, f"units: {kind_counts.get('resized', 0)} resized, {kind_count
 left.append((neutral_shapes, f"logic of no unit, {neutral_count} cells"))
 right = [(group_shapes[group], f"{group}: {group_masters[group]}") for group in group_list]
 right += [(added_shapes[kind], f"{text}, {kind_counts.get(kind, 0)} cells") for kind, _, text in added_kinds]
+
+# Pin density of each edge: the span of its pins, pins a micron, and the pins on each layer.
+for edge in ("west", "east", "north", "south"):
+    if edge not in edge_pins:
+        continue
+    along = sorted(position for position, _ in edge_pins[edge])
+    span = (along[-1] - along[0]) / units_per_micron
+    layers = {}
+    for _, layer in edge_pins[edge]:
+        layers[layer] = layers.get(layer, 0) + 1
+    split = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+    density = len(along) / span if span > 0 else 0
+    left.append((None, f"{edge} edge: {len(along)} pins over {span:.1f} um, {density:.1f} a um ({split})"))
 column = die.left
 for entries in (left, right):
     for row, (shapes, text) in enumerate(entries):

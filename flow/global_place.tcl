@@ -9,7 +9,7 @@ set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
 # WIRES
 # Clock wires are estimated on M5, where the tree will run, rather than at the kit's average.
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,9 +25,7 @@ keep_port_buffers
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # PLACEMENT
-# Cells fill about a third of the room that the macros leave. A target density of 0.6 keeps the
-# pipelines together and leaves the channels and the band's edges to repair and routes.
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 repair_design

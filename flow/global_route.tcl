@@ -4,7 +4,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
-source $platform/setRC.tcl
+source $rc_dir/setRC.tcl
 
 # ROUTING LAYERS
 # Signals route on M2 to M7 with M1 for pin access, clocks on M4 to M7. A quarter of each layer is
@@ -18,16 +18,15 @@ file mkdir $reports
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
 # REPAIR ON ROUTED WIRES
-# Every end keeps 10 ps of hold in hand, since extraction read up to 8 ps less than these
-# estimates, and the SRAM inputs 20 ps more through the clock uncertainty on their pins. Hold
-# buffers can break slew limits, so design rules and hold are repaired once more and design rules
-# last.
+# Every end keeps the level's hold margin, and the SRAM inputs 20 ps more through the clock
+# uncertainty on their pins. Hold buffers can break slew limits, so design rules and hold are
+# repaired once more and design rules last.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin
 repair_design
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin
 repair_design
 source flow/port_buffers.tcl
 buffer_bare_ports

@@ -8,8 +8,8 @@ set ::clock_tree_built 1
 # FF mean clock arrival as at sign-off. The repair stage then repairs setup, slew and load at SS.
 set scene_corners fast
 set scene_parasitics {
-    source $platform/setRC.tcl
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    source $rc_dir/setRC.tcl
+    extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules -for_timing
 }
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
@@ -20,9 +20,8 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # REPAIR
-# Every end keeps 10 ps of hold at FF beyond the 8 ps uncertainty. The flow's extraction reads
-# FF hold within 1 ps of sign-off's, so the margin covers the new route and the slew repair at SS.
-set hold_margin 10
+# Every end keeps the level's hold margin at FF beyond the 8 ps uncertainty.
+set hold_margin $hold_stage_margin
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "hold: before, setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -43,7 +42,7 @@ write_db $build_dir/hold.odb
 write_def $build_dir/hold.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules -for_timing
 foreach scene $scenes {
     report_checks -scenes $scene -path_delay min -group_path_count 10 > $reports/hold_hold_$scene.txt
 }

@@ -12,19 +12,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 follow the rows, and M5 and M6 straps run on a 5.4 um pitch. The M8 and M9 mesh
-# carries the current across the block from its supply pins on M9. pdngen stacks no vias from M6
-# straight to M8, so thin M7 straps under the M9 straps make that step.
-# The mesh and the M7 straps stand on a 10.8 um pitch. At 21.6 um the VSS drop reached 4.1% in the
-# rows between the north-west memories, where few M6 to M7 vias carry the current down.
+# Rails on M1 and M2 follow the rows, and M5 and M6 straps cross them at the level's pitches. The M8
+# and M9 mesh carries the current across the block from its supply pins on M9. pdngen stacks no vias
+# from M6 straight to M8, so thin M7 straps under the M9 straps make that step.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The core's M5 straps stop at the macro halos, so each macro gets M5 straps of its own over its M4
 # supply stripes, joined to the core's M6 straps that cross it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
@@ -105,5 +103,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# PINS
+if {$ordered_pins ne ""} {
+    source flow/ordered_pins.tcl
+}
 
 write_db $build_dir/pdn.odb

@@ -10,8 +10,8 @@ set ::clock_tree_built 1
 # sign-off chooses.
 set scene_corners slow
 set scene_parasitics {
-    source $platform/setRC.tcl
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    source $rc_dir/setRC.tcl
+    extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules -for_timing
 }
 source flow/scenes.tcl
 set_dont_use $dont_use_cells
@@ -62,7 +62,7 @@ puts [format "repair: before, setup %.1f ps, hold %.1f ps, %d slew or load break
           $setup $hold $rule_breaks $bare_ports $markers]
 
 # REPAIR
-set hold_margin 5
+set hold_margin $repair_hold_margin
 if {$setup < 0 || $hold < $hold_margin || $rule_breaks > 0 || $bare_ports > 0} {
     set before [note_cells]
     global_route -start_incremental
@@ -88,7 +88,7 @@ write_db $build_dir/repair.odb
 write_def $build_dir/repair.def
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_dir/rcx_patterns.rules -for_timing
 foreach scene $scenes {
     report_clock_latency -corner $scene > $reports/repair_latency_$scene.txt
     report_checks -scenes $scene -path_delay max -group_path_count 5 > $reports/repair_setup_$scene.txt

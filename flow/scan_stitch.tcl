@@ -9,87 +9,11 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_chain 400
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [$box xCenter] [$box yCenter]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-# The port behind a clock pin's net, through clock gates, buffers and inverters.
-proc clock_port {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            set bterms [$net getBTerms]
-            return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-    }
-}
-
-# What a data pin's net comes from through buffers, delay cells and inverters alone: a port, a
-# flop, or nothing.
-proc data_source {net} {
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            set bterms [$net getBTerms]
-            return [expr {[llength $bterms] ? [list port [[lindex $bterms 0] getName]] : {}}]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match SDF* $master]} {
-            return [list flop $inst]
-        } else {
-            return {}
-        }
-    }
-}
+source flow/scan_procs.tcl
 
 # SCAN FLOPS BY CLOCK DOMAIN
-set domains {}
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        set port [clock_port [[$inst findITerm CLK] getNet]]
-        if {$port eq ""} {
-            error "scan stitch: no clock port behind [$inst getName]"
-        }
-        dict lappend domains $port $inst
-        set domain_of($inst) $port
-    }
-}
-
-# SYNCHRONIZER FIRST STAGES
-# A flop whose data come straight from an asynchronous reset pin or from a flop of the other
-# clock is the first stage of a synchronizer, and no chain may end on one.
-set first_stages {}
-foreach inst [concat {*}[dict values $domains]] {
-    set source [data_source [[$inst findITerm D] getNet]]
-    lassign $source kind what
-    if {($kind eq "port" && [string match *rst_n $what])
-        || ($kind eq "flop" && $domain_of($what) ne $domain_of($inst))} {
-        dict set first_stages $inst 1
-    }
-}
+set domains [scan_domains $block]
+set first_stages [first_stages $domains]
 
 # CHAIN COUNT
 # The longest chain sets the shift time: find the shortest length at which every domain's flops,
@@ -151,9 +75,6 @@ if {[llength $chains] > $chain_count} {
 # SDFH has only QN, so every stage inverts the data that it shifts. The AND holds each scan output
 # low outside shift, as the RTL ties it: otherwise the last flop of a ring_clk chain drives a port
 # that is timed on clk, which sign-off reads as an unlisted crossing.
-proc new_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
-}
 proc port_buffer {name location} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     $inst setLocation {*}$location
@@ -164,15 +85,6 @@ proc pin_location {bterm} {
     set box [$bterm getBBox]
     return [list [$box xCenter] [$box yCenter]]
 }
-proc output_of {inst} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-        set net [new_net "[$inst getName]_qn"]
-        [$inst findITerm QN] connect $net
-    }
-    return $net
-}
-
 # The scan outputs are tied low in the RTL: their tie cells, and buffers behind them, go first.
 proc clear_driver {net} {
     set driver [driver_of $net]

@@ -26,9 +26,10 @@ if {[info exists scene_parasitics]} {
 
 # MODES
 # Both modes are timed together, so that hold repair also covers the scan shift paths.
-set shift_sdc constraints/shift.sdc
 read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc
+foreach file $shift_sdc_files {
+    read_sdc -mode shift $file
+}
 
 # SCAN ENABLE IN SHIFT
 # The timer passes no clock edge through a clock gate whose SE is held at 1, so with scan_en held

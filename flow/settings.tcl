@@ -8,17 +8,33 @@ if {[info exists env(BUILD_DIR)]} {
 set design_top epdcch
 set sdc_file constraints/func.sdc
 
+# LEVEL
+# Each layout level takes its kit, outline, grid, placement, scan and hold settings from a file of
+# its own: epdcch for release 1.0, epdcch_compact for the compact derivative.
+set flow_level epdcch
+if {[info exists env(FLOW_LEVEL)] && $env(FLOW_LEVEL) ne ""} {
+    set flow_level $env(FLOW_LEVEL)
+}
+source flow/levels/$flow_level.tcl
+
 # KIT VIEWS
 # Setup is judged at SS. Flops and clock cells are LVT, logic LVT and SLVT.
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x34}
 set liberty_files {}
-foreach vt {LVT SLVT} {
-    lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend liberty_files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    lappend liberty_files $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend liberty_files $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+proc cell_library {stem} {
+    set found [glob -nocomplain $::cell_lib_dir/$stem $::cell_lib_dir/$stem.gz]
+    if {[llength $found] != 1} {
+        error "settings: [llength $found] files for $stem in $::cell_lib_dir"
+    }
+    return [lindex $found 0]
 }
-lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach vt {LVT SLVT} {
+    lappend liberty_files [cell_library asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib]
+    lappend liberty_files [cell_library asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib]
+    lappend liberty_files [cell_library asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib]
+    lappend liberty_files [cell_library asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib]
+}
+lappend liberty_files [cell_library asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 foreach macro $macro_masters {
     lappend liberty_files $lib_dir/$macro.lib
 }

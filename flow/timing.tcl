@@ -13,7 +13,13 @@ foreach file $liberty_files {
 read_db $build_dir/finish.odb
 read_spef $build_dir/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+    foreach file $shift_sdc_files {
+        read_sdc $file
+    }
+} else {
+    read_sdc constraints/$mode.sdc
+}
 
 # The kit's default transition limit, which sign-off applies to every pin, as in the repair stages.
 set_max_transition 320 [current_design]

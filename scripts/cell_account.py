@@ -28,7 +28,8 @@ KINDS = [
 NOT_PLACED_CELLS = ("tap", "fill", "macro")
 
 # Names that the flow gives the cells it adds, and the masters each may take. Repair may size a
-# buffer to a delay cell (HB), so buffers of every kind may be either.
+# buffer to a delay cell (HB), and a hold buffer to a plain buffer, so buffers of every kind may be
+# either.
 BUFFER = r"(BUF|HB)\w+"
 ADDED = [
     ("tap", r"TAP_TAPCELL_ROW_\d+(_\d+)*|PHY_EDGE_ROW_\d+(_\d+)*_(Left|Right)_\d+", r"TAPCELL_\w+"),
@@ -38,7 +39,7 @@ ADDED = [
     ("scan_port", r"scan_out_gate_\d+", r"AND2x\w+"),
     ("scan_enable", r"scan_enable_buffer_\d+_\d+", BUFFER),
     ("clock", r"clkbuf_\w+", r"BUF\w+"),
-    ("hold", r"hold\d+", r"HB\w+"),
+    ("hold", r"hold\d+", BUFFER),
     ("repair", r"(rebuffer|load_slew)\d+", r"(BUF|HB|INV|CKINV)\w+"),
     ("rebuilt", r"remap\d+", r"(?!TAPCELL|FILLER|TIE|DFF|SDF|ICG)\w+"),
 ]

@@ -44,13 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION AND OUTLINE
-# The floorplan starts at 53% and 1.3:1, and the placed design may grow by what repair adds.
+# The floorplan starts at the level's utilization and 1.3:1, and the placed design may grow by what
+# repair adds.
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set start [property start_utilization]
 if {$start eq ""} {
     fail "the database does not record its starting utilization"
-} elseif {abs($start - 0.53) > 0.01} {
-    fail [format "starting utilization %.3f, not 0.53" $start]
+} elseif {abs($start - $utilization) > 0.01} {
+    fail [format "starting utilization %.3f, not %.2f" $start $utilization]
 } else {
     ok [format "starting utilization %.3f" $start]
 }
@@ -257,6 +258,45 @@ if {$misplaced} {
     fail "$misplaced of $checked ports on the wrong edge"
 } else {
     ok "$checked signal ports on their edges"
+}
+
+# PIN KEEP-OUT
+# No macro comes within 4.32 um of the die edge in front of a signal pin, nor within 2.16 um of a west
+# or east pin along its edge (a halo's width for north and south pins, which stand between macros).
+set depth [expr {round(4.32 * $dbu)}]
+set blocked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set side [side_of $box]
+            set along [expr {$side in {west east} ? round(2.16 * $dbu) : $halo}]
+            switch $side {
+                west  { set keep [list [$die xMin] [expr {[$box yMin] - $along}] [expr {[$die xMin] + $depth}] [expr {[$box yMax] + $along}]] }
+                east  { set keep [list [expr {[$die xMax] - $depth}] [expr {[$box yMin] - $along}] [$die xMax] [expr {[$box yMax] + $along}]] }
+                north { set keep [list [expr {[$box xMin] - $along}] [expr {[$die yMax] - $depth}] [expr {[$box xMax] + $along}] [$die yMax]] }
+                south { set keep [list [expr {[$box xMin] - $along}] [$die yMin] [expr {[$box xMax] + $along}] [expr {[$die yMin] + $depth}]] }
+                default { continue }
+            }
+            lassign $keep x0 y0 x1 y1
+            foreach macro $macros {
+                set macro_box [$macro getBBox]
+                if {[$macro_box xMin] < $x1 && $x0 < [$macro_box xMax] && [$macro_box yMin] < $y1 && $y0 < [$macro_box yMax]} {
+                    if {$blocked < 10} {
+                        fail "macro [$macro getName] inside the keep-out of pin [$bterm getName]"
+                    }
+                    incr blocked
+                }
+            }
+        }
+    }
+}
+if {$blocked} {
+    fail "$blocked pin keep-outs hold a macro"
+} else {
+    ok "no macro within the pin keep-outs"
 }
 
 # ROUTING LAYERS

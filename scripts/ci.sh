@@ -61,6 +61,20 @@ signoff_early_eco() {
   signoff run signoff/epdcch_eco.toml --early build/epdcch/scan_stitch.def --out build/signoff/ci-early-eco -j 4
 }
 
+# THE COMPACT DERIVATIVE THROUGH THE CLOCK TREE
+# Its pins follow the released layout, so the frozen level is built to its DEF first. Then the
+# floorplan check, the equivalence of the chains stitched again by clock-tree leaf, the check's bad
+# case at the compact outline, and sign-off's early check of the placed design.
+flow_compact() {
+  make build/epdcch/final.def &&
+    make place equiv LEVEL=epdcch_compact &&
+    make check-floorplan-compact-bad
+}
+
+signoff_early_compact() {
+  signoff run signoff/epdcch_compact.toml --early build/epdcch_compact/detail_place.def --out build/signoff/ci-early-compact -j 4
+}
+
 step model_selftest model_selftest
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_pid=$!
@@ -69,6 +83,8 @@ step floorplan_check_fails_on_bad_case floorplan_check_fails_on_bad_case
 step signoff_early signoff_early
 step kit_update kit_update
 step signoff_early_eco signoff_early_eco
+step flow_compact flow_compact
+step signoff_early_compact signoff_early_compact
 echo "=== signoff_function"
 if wait $function_pid; then
   passed=$((passed + 1))

@@ -71,7 +71,13 @@ foreach old [glob -nocomplain $output/*.json $output/*.tsv] {
     file delete $old
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+    foreach file $shift_sdc_files {
+        read_sdc $file
+    }
+} else {
+    read_sdc constraints/$mode.sdc
+}
 set_max_transition 320 [current_design]
 
 # With scan_en held at 1 the timer passes no clock through the clock gates, and the registers
