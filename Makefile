@@ -260,7 +260,8 @@ VIEW_SPEF = $(VIEW_DIR)/$(LEVEL)_$(firstword $(VIEW_CORNERS)).spef
 VIEW_ENV = BUILD_DIR=$(LEVEL_BUILD) VIEW_NAME=$(LEVEL) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN)
 
 views-level: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).gds $(VIEW_DIR)/$(LEVEL).v \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc) \
+	$(if $(filter epdcch_compact,$(LEVEL)),$(VIEW_DIR)/$(LEVEL)_shift_scan_select.sdc)
 	@ls -l $(VIEW_DIR)
 
 $(LEVEL_BUILD)/views.sum: $(VIEW_DB) $(VIEW_SOURCE) FORCE
@@ -540,10 +541,14 @@ check-banned-cells-bad:
 check-scan-select: $(LEVEL_BUILD)/final.def
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_select.tcl)
 
+# Two bad cases: one scan flop's SE moved onto a functional net, and the ring reset synchronizer named
+# among the clk flops of the exception.
 check-scan-select-bad: $(BUILD)/final.def
 	@mkdir -p build/cases
 	@awk -f tests/cases/scan_select_bad/inverted_enable.awk $(BUILD)/final.def $(BUILD)/final.def > build/cases/scan_select_bad.def
 	$(call own_check_bad,$@,DEF=build/cases/scan_select_bad.def BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_select.tcl)
+	@sed -f tests/cases/scan_select_bad/ring_reset_as_core.sed constraints/shift_scan_select.sdc > build/cases/scan_select_bad.sdc
+	$(call own_check_bad,$@-lists,DEF=$(BUILD)/final.def SELECT_SDC=build/cases/scan_select_bad.sdc BUILD_DIR=build/cases $(OPENROAD_RUN) signoff/scripts/scan_select.tcl)
 
 # Every macro of the ECO layout at its place and orientation in the frozen layout, whose DEF is no
 # prerequisite, so that this check never rebuilds the frozen level.

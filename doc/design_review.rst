@@ -196,3 +196,46 @@ controls in functional mode, and for every port in shift mode, were found to bin
        53.5% utilization of the frozen RTL's cells and macros.
      - ``goals`` in every whole sign-off run
 
+
+Compact derivative
+------------------
+
+The plan's compact derivative and its limits file were reviewed against the requirements before its layout began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The same power in 18% less area raises the static drop from 1.37% to about 1.7% at release 1.0's strap
+       pitches, and with the 1.13% that release 1.0 left to the SoC the hierarchy would reach 2.8%.
+     - high
+     - The limit stays 2.5% per rail for the block. The derivative's M5 straps stand on a 4.32 um pitch instead of
+       5.4 um, which keeps its drop near release 1.0's, and the integration notes state the measured drop and what
+       it leaves the SoC.
+     - sign-off ``ir`` at ``epdcch_compact``; the integration notes, section Compact derivative
+   * - C2
+     - The die-area goal had only a maximum, so a 35,000 um2 die (73% start, 66% fill of the free core) passed.
+     - medium
+     - Goal band 38,900 to 39,500 um2 (65.5% to 64.5% at 1.3:1).
+     - sign-off ``goals`` in every whole run of ``epdcch_compact``
+   * - C3
+     - Nothing held the pin order, so ``re_data[1023:512]`` placed south of ``re_data[511:0]`` passed every limit.
+     - medium-high
+     - ``[frozen]`` starts from the released database and keeps the ports and the pin order. The flow places
+       every pin on its released edge in its released order.
+     - sign-off ``frozen`` against ``build/epdcch/final.odb``
+   * - C4
+     - The planned 85 um east pin span does not fit an 86 um band with the released 2.3 um clearance from the
+       macro rows (81.3 um), and M6 drops to 2.4 tracks a pin.
+     - low-medium
+     - The east pins span 82.0 um with the released clearance. Each pin stands on every other track of M4 or M6,
+       away from the M6 supply straps, which gives 672 pins on M4 and 390 on M6, with 2.54 free M4 tracks and 2.82
+       free M6 tracks a pin.
+     - the floorplan check at the derivative's outline, which fails on its own case of a macro in front of the RE
+       pins; sign-off ``routing``

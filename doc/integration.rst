@@ -208,6 +208,65 @@ What integration keeps
   that the SoC's trees are balanced to.
 * Each level with its own kit: the frozen views with the installed kit, and the ECO views with the updated kit.
 
+Compact derivative
+------------------
+
+The compact derivative ``epdcch_compact`` is a third level for SoC floorplans that need a smaller block: a new
+layout of the same frozen RTL on the updated kit, in an outline 18% smaller than the released levels'. Its ports
+are those of the released levels, each on its released edge and in its released order along that edge, so the
+SoC's wiring to the block keeps its order. The outline, the pin places and layers, and every cell change.
+``make gds LEVEL=epdcch_compact`` builds it after ``make gds`` and ``make kit-update``, since its pins are placed
+from the released DEF, and ``make views-level LEVEL=epdcch_compact`` writes its views with the updated kit's
+corners (``epdcch_compact_SS_update.lib`` and so on). Its shift constraints are two files,
+``epdcch_compact_shift.sdc`` and ``epdcch_compact_shift_scan_select.sdc``, read in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Released levels
+     - ``epdcch_compact``
+   * - Outline
+     - 248.4 x 193.32 um, 48,020.7 um2
+     - 224.64 x 174.96 um, 39,303.0 um2
+   * - West pins (237, M4 and M6)
+     - y 47.0 to 144.8 um
+     - y 47.0 to 126.4 um
+   * - East pins (1,062, M4 and M6)
+     - y 46.5 to 146.8 um, 624 on M4
+     - y 46.5 to 128.5 um, 672 on M4
+   * - North pins (104, M5 and M7)
+     - x 106.8 to 130.4 um
+     - x 106.8 to 130.4 um
+   * - South pins (129, M5 and M7)
+     - x 81.6 to 161.0 um
+     - x 81.6 to 136.2 um
+   * - ``VDD`` and ``VSS`` on M9
+     - 23 straps each at 10.8 um
+     - 20 (``VDD``, from x = 6.56 um) and 21 (``VSS``, from x = 3.36 um) at 10.8 um, y = 2.15 um to within
+       2.15 um of the north edge
+   * - ``clk`` insertion behind BUFx2, SS / TT / FF
+     - 282.9 / 210.4 / 169.4 ps (frozen)
+     - 274.3 / 205.1 / 166.3 ps at the updated corners
+   * - ``clk`` insertion from the pin, SS / TT / FF
+     - 249.5 / 188.4 / 154.3 ps (frozen)
+     - 240.9 / 183.3 / 151.2 ps
+   * - ``ring_clk`` insertion behind BUFx2, SS / TT / FF
+     - 197.5 / 149.5 / 121.9 ps (frozen)
+     - 172.6 / 126.0 / 99.7 ps
+
+The insertion figures are the ``views:`` lines of ``make views-level LEVEL=epdcch_compact``, taken as for the
+released levels (section Clocks and resets). The SoC therefore balances its trees about 9 ps earlier at SS for the
+compact block than for the released one.
+
+The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch and the
+M6 straps (0.288 um) on 5.4 um, and sets the M5 straps (0.12 um) 4.32 um apart instead of 5.4 um, since the same
+current flows in 18% less area. Sign-off's ``ir`` check measures the block's static drop, fed at its M9 pins, at
+every whole run of the level, and the README gives the figure of the release run beside the released levels'
+1.37%. What the block does not take of the 2.5% of the whole hierarchy is left to the SoC's grid up to the block's
+pins.
+
 Bring-up
 --------
 

@@ -386,6 +386,134 @@ cells are LVT, and the frozen design closes with setup margin for the extra wire
 script on the frozen routed database that checks for banned cells, repairs timing under the updated extraction and
 reroutes incrementally, with no outline, pin or macro moves.
 
+Compact derivative
+------------------
+
+The compact derivative ``epdcch_compact`` is a second layout of the frozen RTL for SoC floorplans that need a
+smaller block. It takes the frozen level's synthesis script and constraints, is built on the updated kit that
+``make kit-update`` writes, and keeps every signal pin on its released edge in its released order. Its settings
+are in ``flow/levels/epdcch_compact.tcl``, beside the frozen level's ``flow/levels/epdcch.tcl``, and the stage
+scripts are shared.
+
+Outline
+~~~~~~~
+
+The first synthesis holds 24,388 um2 of cells and macros, with flops counted at their scan size. At 65% that asks
+for a core of 37,520 um2, which at 1.3:1 on the 1.08 um grid is 220.32 x 170.64 um. With the 2.16 um margin the die
+is 224.64 x 174.96 um, 39,303 um2 at 1.28:1, 18% less than release 1.0's 48,020.7 um2.
+
+The macro rows keep release 1.0's order and channels. The north row takes 103.4 um for the context, hash-state and
+record memories at the west and 78.3 um for the four weight memories at the east, so the centre gap that holds
+the clock, reset and ring pins is 31.7 um wide. The logic band between the rows is 86.6 um tall, or 85.3 um under
+the stacked record memories. Standard cells fill about 65% of the room that the macros leave once they have their
+one-site placement padding, against about a third in release 1.0.
+
+Pins
+~~~~
+
+Each edge keeps its pins in the order that they have in the released layout, and the span of each edge keeps its
+released distance from the macros at its ends, up to 4.32 um. Where the room is smaller than the released span,
+the span shrinks. Every pin stands on every other track of the layers that its edge used in the release, and M6
+and M5 tracks under a supply strap of the same layer are left free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Layers
+     - Free tracks a pin
+   * - West
+     - 237
+     - 46.96 to 126.44
+     - M4 155, M6 82
+     - M4 10.7, M6 13.1
+   * - East
+     - 1,062
+     - 46.48 to 128.46
+     - M4 672, M6 390
+     - M4 2.54, M6 2.82
+   * - North
+     - 104
+     - 106.76 to 130.38
+     - M5 61, M7 43
+     - M5 7.6, M7 8.1
+   * - South
+     - 129
+     - 81.61 to 136.16
+     - M5 77, M7 52
+     - M5 13.5, M7 15.3
+
+The east pins keep 2.32 um from the south row and 2.34 um from the north row, as in the release.
+
+Power grid
+~~~~~~~~~~
+
+The block draws the same power in 18% less area. The largest part of the drop is along the M1 and M2 rails, which
+carry each row's current to the nearest M5 strap, so the derivative's M5 straps stand on a 4.32 um pitch instead of
+5.4 um. M6 keeps 5.4 um and the M7 to M9 mesh 10.8 um. ``scripts/ir_estimate.tcl`` compares grids on a placed design
+at TT with a fixed input activity, and is no sign-off figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed design and grid
+     - VDD drop
+     - VSS drop
+   * - Release 1.0 outline, M5 and M6 at 5.4 um
+     - 3.98%
+     - 3.46%
+   * - Compact outline, M5 and M6 at 5.4 um
+     - 4.04%
+     - 4.08%
+   * - Compact outline, mesh at 8.64 um
+     - 4.11%
+     - 4.16%
+   * - Compact outline, M5 and M6 at 4.32 um
+     - 3.28%
+     - 3.62%
+   * - Compact outline, M5 at 4.32 um and M6 and mesh at 8.64 um
+     - 3.46%
+     - 3.43%
+   * - Compact outline, M5 at 4.32 um (chosen)
+     - 3.51%
+     - 3.47%
+
+A closer M6 or mesh gains nothing that the estimate can tell apart, and would take M6 tracks from the RE pins and
+M7 tracks from the routes.
+
+Scan chains and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement, as in the release, and again once the clock tree is
+built (``flow/scan_restitch.tcl``). Each domain's flops are then walked leaf by leaf, the leaves in a serpentine over
+10.8 um stripes and each leaf's flops by nearest neighbour, and the walk is cut into the chains at their stitched
+lengths (246 to 310 flops). A link between two leaves of the tree pays the skew and the 5% derate below their
+common point in hold. Before the new stitch 11,445 of the 19,569 links joined two leaves, and after it 743 do. The
+equivalence check takes the netlist after this stitch.
+
+Hold is repaired to the 8 ps uncertainty alone at the clock tree and global route, whose wires are estimates, and to
+3 ps beyond it at the hold stage, at FF on extracted wires, and at the repair stage at SS. On the released layout
+the flow's final timing reads the same hold as sign-off at every corner, to 0.1 ps (11.3, 18.4 and 30.8 ps at FF,
+TT and SS), and the stages after the hold stage moved FF hold by 0.7 ps at most. The SRAM inputs keep 20 ps more,
+through a 28 ps hold uncertainty on the SRAM clock pins, because the memories have typical views only.
+
+In ``shift`` the D pins of the scan flops take no hold check on data from the other clock
+(``constraints/shift_scan_select.sdc``). ``scan_en`` is held high through shift, so every scan flop takes SI and no
+D pin is sampled. ``make check-scan-select`` checks that every scan flop's SE hangs on the ``scan_en`` tree through
+buffers alone and that ``shift.sdc`` holds ``scan_en`` at 1, and it fails on a case that moves one SE onto a
+functional net. On the released layout the exception covers 1,079 ``ring_clk`` to ``clk`` ends and 4 the other way.
+The exception names each clock's flops by their instance names, and the check holds these lists to the clock that
+reaches each flop and fails when the ring reset synchronizer is listed among the ``clk`` flops.
+
+Cells by kind
+~~~~~~~~~~~~~
+
+The compact layout's components by kind, as for the frozen level in section Size:
+
+.. include:: compact_cell_account.inc
+
 Throughput
 ----------
 

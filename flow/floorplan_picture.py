@@ -332,10 +332,10 @@ for edge in ("west", "east", "north", "south"):
         continue
     along = sorted(position for position, _ in edge_pins[edge])
     span = (along[-1] - along[0]) / units_per_micron
-    layers = {}
+    layer_counts = {}
     for _, layer in edge_pins[edge]:
-        layers[layer] = layers.get(layer, 0) + 1
-    split = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+        layer_counts[layer] = layer_counts.get(layer, 0) + 1
+    split = ", ".join(f"{layer} {count}" for layer, count in sorted(layer_counts.items()))
     density = len(along) / span if span > 0 else 0
     left.append((None, f"{edge} edge: {len(along)} pins over {span:.1f} um, {density:.1f} a um ({split})"))
 column = die.left

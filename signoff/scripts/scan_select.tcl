@@ -2,7 +2,8 @@ source flow/settings.tcl
 
 set def_file [expr {[info exists env(DEF)] ? $env(DEF) : "$build_dir/final.def"}]
 set shift_sdc [expr {[info exists env(SHIFT_SDC)] ? $env(SHIFT_SDC) : "constraints/shift.sdc"}]
-foreach file [list $def_file $shift_sdc] {
+set select_sdc [expr {[info exists env(SELECT_SDC)] ? $env(SELECT_SDC) : "constraints/shift_scan_select.sdc"}]
+foreach file [list $def_file $shift_sdc $select_sdc] {
     if {![file readable $file]} {
         puts "scan select: FAIL, cannot read $file"
         exit 1
@@ -31,6 +32,21 @@ if {!$held} {
     lappend failures "$shift_sdc does not hold scan_en at 1"
 }
 
+# FLOPS OF EACH CLOCK IN THE EXCEPTION
+# The exception names the flops of each clock by name patterns. Both lists must be there.
+set patterns {}
+set channel [open $select_sdc]
+set text [read $channel]
+close $channel
+foreach {list_name clock} {ring_scan_flops ring_clk core_scan_flops clk} {
+    if {![regexp "set $list_name \\\[get_cells -filter \"ref_name =~ SDF\\*\" \\{(\[^\}\]+)\\}\\\]" $text -> found]} {
+        lappend failures "$select_sdc names no $list_name in the form that this check reads"
+        continue
+    }
+    dict set patterns $clock [split [string trim $found]]
+}
+
+source signoff/scripts/chains.tcl
 foreach file $lef_files {
     read_lef $file
 }
@@ -77,6 +93,35 @@ proc enable_trace {iterm} {
     return [list fault "no port within 64 buffers" $buffers]
 }
 
+# Each scan flop matches the patterns of exactly one clock, the one that reaches its CLK pin.
+proc pattern_clocks {name} {
+    set matched {}
+    dict for {clock list} $::patterns {
+        foreach pattern $list {
+            if {[string match $pattern $name]} {
+                lappend matched $clock
+                break
+            }
+        }
+    }
+    return $matched
+}
+set named {}
+if {[dict size $patterns] == 2} {
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock [chain_clock_port [[$inst findITerm CLK] getNet]]
+        set matched [pattern_clocks [$inst getName]]
+        if {$matched ne [list $clock]} {
+            lappend failures "[$inst getName] runs on {$clock} but the exception's lists name it for {$matched}"
+            continue
+        }
+        dict incr named $clock
+    }
+}
+
 set flops 0
 set faults 0
 set depths {}
@@ -110,8 +155,10 @@ if {[llength $failures] > $shown} {
 }
 set reach [expr {[llength $depths] ? "[tcl::mathfunc::min {*}$depths] to [tcl::mathfunc::max {*}$depths]" : "no"}]
 set hold_note [expr {$held ? "held at 1" : "not held"}]
-set summary [format "%d of %d scan flops take SE from scan_en through %s buffers (%d in the tree), scan_en %s in %s" \
-                 [expr {$flops - $faults}] $flops $reach [dict size $tree] $hold_note [file tail $shift_sdc]]
+set by_clock [join [lmap {clock count} $named { format "%d on %s" $count $clock }] ", "]
+set summary [format "%d of %d scan flops take SE from scan_en through %s buffers (%d in the tree), scan_en %s in %s; the exception's lists name %s" \
+                 [expr {$flops - $faults}] $flops $reach [dict size $tree] $hold_note [file tail $shift_sdc] \
+                 [expr {$by_clock eq "" ? "no flop" : $by_clock}]]
 if {[llength $failures]} {
     puts "scan select: FAIL, [llength $failures] faults; $summary"
     exit 1
