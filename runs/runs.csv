@@ -16,3 +16,6 @@ e1,2026-12-23,f5e2995,ECO on the r8 frozen database + whole sign-off,+62.2,0,+11
 r9,2026-12-23,89d99bc,whole sign-off of the frozen level (release 1.0.1),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (28 passed incl. lock) and every own check; routed DEF byte for byte that of r8; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 101 106); runs/signoff.csv unchanged (r9-release-1.0.1.rst)
 b1,2026-12-23,b5c25be and 75a680b (bench only),bench build and runs; gatesim on the r9 netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench compile 836.5 s -> 50.1 s alone (largest unit 830.2 s -> 42.5 s); 14 tests in 12 runs with the same lines as alone before; gatesim 24 of 24 at both levels (b1-bench-build.rst)
 r10,2026-12-23,0c15afd,whole sign-off of both levels (release 1.0.2),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (29 passed) and epdcch_eco (30 passed; SS_update +62.2 ps; FF_update hold +11.4 ps) with lock and record; --release passes too; every own check on both; DEF the same bytes as r8; 14 tests in 12 runs at gatesim 24 of 24; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 101 106); 2 h 06 min (r10-release-1.0.2.rst)
+d1a,2026-12-23,6e9d6aa flow with release 1.0's hold margins (epdcch_compact),flow final timing,+50.5,0,+12.3,0,0 (router markers),13576 (cell area),77724,compact outline 224.64 x 174.96 um; pins in released order; chains stitched again by tree leaf; 6074 hold buffers; 89722 placed cells (d1-compact-derivative.rst)
+d1b,2026-12-23,6e9d6aa flow with hold margins 0/0/3/3 ps and the shift D-pin exception (epdcch_compact),flow final timing,+54.5,0,+8.1,0,0 (router markers),n/a,77724,3666 hold buffers; 87240 placed cells; hold TT +14.2 SS +27.7 (d1-compact-derivative.rst)
+d1,2026-12-24,6e9d6aa flow with M5 straps on 4.32 um (epdcch_compact),flow final timing + sign-off timing group,+45.9,0,+7.6,0,0 (router markers),13285 (cell area),77724,3659 hold buffers (SI 569 D 1320 SRAM 1249 logic 510 several 11); 87330 placed cells; restitched netlist EQUIVALENT; signoff --only timing PASS (slack sdc constrained exceptions clocks electrical); DEF 69938e2d (d1-compact-derivative.rst)

@@ -1,0 +1,183 @@
+Run d1: the compact derivative
+==============================
+
+The compact derivative ``epdcch_compact`` is a new layout of the frozen RTL on the updated kit, in a die of 38,900
+to 39,500 um2 at 1.25:1 to 1.35:1, with every port on its released edge and in its released order. Run d1 built it
+with the stage scripts of the released levels and the settings of ``flow/levels/epdcch_compact.tcl``, in three
+layouts that differ in their settings, and signed off the third. The plan's section Compact derivative gives the
+outline, the pin spans and the grid that came out of it.
+
+What ran
+--------
+
+* ``make timing cell-account LEVEL=epdcch_compact THREADS=4`` for each layout, on commit 6e9d6aa's flow with the
+  settings of the table below, then ``make signoff-level LEVEL=epdcch_compact THREADS=4`` on the third layout.
+* Before them the frozen and ECO levels were rebuilt from the level files (``make gds kit-update eco``). The routed
+  DEF of both came out byte for byte that of r8 to r10 (SHA-256 ``ce8e441f9903a81b...``), and ``make timing``
+  of the frozen level read the hold of r8's sign-off at every corner.
+* ``scripts/ir_estimate.tcl`` on the placed design of each candidate grid, ``make equiv LEVEL=epdcch_compact``
+  on the restitched netlist, and ``scripts/hold_analysis.tcl`` with ``scripts/hold_analysis.py`` on the signed-off
+  layout, with the flow's extraction and the restitched chain order as inputs.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Settings
+     - Hold buffers
+     - Placed cells
+     - Setup SS (ps)
+     - Hold FF / TT / SS (ps)
+   * - Release 1.0 (r10)
+     - stitch by location; hold margins 5, 10, 10, 5 ps
+     - 17,306
+     - 101,323
+     - +65.7
+     - +11.3 / +18.4 / +30.8
+   * - d1a
+     - compact outline and pins; stitch again by tree leaf; release 1.0's hold margins
+     - 6,074
+     - 89,722
+     - +50.5
+     - +12.3 / +19.3 / +34.5
+   * - d1b
+     - as d1a, with hold margins 0, 0, 3, 3 ps and no shift hold check on D pins between the clocks
+     - 3,666
+     - 87,240
+     - +54.5
+     - +8.1 / +14.2 / +27.7
+   * - d1
+     - as d1b, with M5 straps on 4.32 um
+     - 3,659
+     - 87,330
+     - +45.9
+     - +7.6 / +14.2 / +26.8
+
+The hold margins are those of the clock tree, global route, the hold stage at FF and the repair stage at SS. The
+figures of d1a and d1b are the flow's final timing (``make timing``), those of d1 sign-off's, which read the same to
+0.7 ps at every corner.
+
+Floorplan and global route
+--------------------------
+
+The outline at 65% of the first synthesis's 24,388 um2 is a core of 220.32 x 170.64 um and a die of 224.64 x
+174.96 um (39,303.0 um2, 1.28:1). The macro rows and channels are release 1.0's, which leaves a north gap of
+31.7 um and a logic band of 86.6 um. The global placer raised its target density from 0.6 to 0.67, the least that
+holds the cells, and the detailed placement read +64.8 ps of setup with ideal clocks.
+
+.. code-block:: text
+
+   pins: west edge, 237 pins over 46.96 to 126.44 um (released 46.96 to 144.78), M4 155 pins on 1657 free tracks (10.69 a pin), M6 82 pins on 1074 free tracks (13.10 a pin)
+   pins: east edge, 1062 pins over 46.48 to 128.46 um (released 46.48 to 146.80), M4 672 pins on 1709 free tracks (2.54 a pin), M6 390 pins on 1101 free tracks (2.82 a pin)
+   pins: north edge, 104 pins over 106.76 to 130.38 um (released 106.76 to 130.38), M5 61 pins on 463 free tracks (7.59 a pin), M7 43 pins on 347 free tracks (8.07 a pin)
+   pins: south edge, 129 pins over 81.61 to 136.16 um (released 81.61 to 161.00), M5 77 pins on 1037 free tracks (13.47 a pin), M7 52 pins on 795 free tracks (15.29 a pin)
+
+Global route left no overflow. Eight gcell edges went over the adjusted capacity, which keeps a quarter of each
+layer back, and all had free tracks (GRT-9010). The detailed route left 0 markers in every layout.
+
+Power grid
+----------
+
+``scripts/ir_estimate.tcl`` times the placed design at TT with an input activity of 0.2, which gives 157 mW
+with the SRAMs' own Liberty power, and feeds the grid at the M9 pins. It compares grids and is not the sign-off
+figure. At release 1.0's pitches the compact placement read 4.04% and 4.08% against 3.98% and 3.46% on the released
+placement, with the worst cells in the band below the north-west memories. A closer mesh (8.64 um) changed nothing,
+while M5 straps 4.32 um apart brought the drop to 3.51% and 3.47%; M6 at 4.32 um as well gave 3.28% and 3.62%,
+which does not pay for the M6 tracks that it takes. Sign-off's ``ir`` on d1: see Sign-off.
+
+Scan chains and hold
+--------------------
+
+.. code-block:: text
+
+   scan restitch: before, 11445 of 19569 links join two leaves
+   scan restitch: after, 743 of 19569 links join two leaves; 53 buffers left driving nothing removed
+
+The equivalence of the restitched netlist (``cts_stitch.v``) with the RTL ended EQUIVALENT, register by register,
+with ``scan_en`` held at 0 (4 minutes).
+
+The hold analysis of the signed-off layout sorts the 3,659 hold buffers by the pins that each chain of buffers
+drives, beside run h1's estimate for a layout with the reorder, a 3 ps target and the SRAM inputs at the common
+target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains ending on
+     - Release 1.0 (h1)
+     - h1's estimate
+     - d1
+   * - scan inputs (SI)
+     - 12,010
+     - about 660
+     - 569
+   * - functional D pins
+     - 2,343
+     - 1,346 less the crossings
+     - 1,320
+   * - SRAM inputs
+     - 1,243
+     - about 690
+     - 1,249
+   * - logic
+     - 1,541
+     - 332
+     - 510
+   * - several kinds
+     - 169
+     - 83
+     - 11
+   * - total
+     - 17,306
+     - about 3,100
+     - 3,659
+
+The estimate was wrong in two places. The SRAM inputs keep their own 20 ps of margin in d1, because the memories
+still have typical views only, and h1 had counted on dropping it, which accounts for about 560 buffers. The D and
+logic ends took about 150 more than h1 expected, on a layout whose cells stand about a third closer together than
+those that h1 read. The shift exception took the D ends between the clocks out, as h1 proposed, and the SI ends
+came out below its estimate.
+
+The worst paths of d1 at sign-off:
+
+.. code-block:: text
+
+   setup SS_update  +45.9 ps  u_precoder.u_lane0.u_sums.g_group[3].group_q[17] -> u_precoder.u_lane0.u_data.g_group[3].group_q[28]
+   hold  FF_update   +7.6 ps  u_mapper.u_writer.beat_data[33] -> u_mapper.u_writer.write_word[39]
+   hold  FF_update   +8.3 ps  u_precoder.u_output.u_skid.g_group[14].group_q[5] -> u_precoder.u_output.u_head.g_group[14].group_q[5]
+
+The setup paths are the precoder's lane sums into its data registers, as in release 1.0, and the hold paths are
+short register-to-register hops in the mapper's writer and the precoder's output buffer, above the 3 ps target.
+
+Sign-off
+--------
+
+The first whole sign-off of d1 (``make signoff-level LEVEL=epdcch_compact``) was stopped after 70 minutes. Its
+shift-mode timing sessions were still reading the exception, then written as ``-from`` one clock ``-through``
+the 19,633 D pins ``-to`` the other: the SS session had written 4,839 of about 157,000 pulse-width lines in an
+hour, against 6 minutes for a whole func session. The exception now names the D pins of each clock's flops by
+instance-name lists and cuts hold from the other clock to them, which covers the same paths. The layout rebuilt
+with it is byte for byte d1's (routed DEF SHA-256 ``69938e2da2346d83...``), with the same flow timing.
+
+``signoff run signoff/epdcch_compact.toml --only timing`` on that layout, beside a first start of the release run (stopped, see r11):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1285 s
+   PASS  electrical   13 of 13 items passed, 1285 s
+   PASS  slack        36 of 36 items passed, 1289 s
+   PASS  corners      17 of 17 items passed, 1301 s
+   PASS  exceptions   3 of 3 items passed, 3283 s
+   PASS  constrained  19 of 19 items passed, 3283 s
+   PASS  clocks       16 of 16 items passed, 3284 s
+   PASS  sdc          23 of 23 items passed, 3286 s
+   figures: period_ns=1.111 setup_slack_ns=0.045923 hold_slack_ns=0.007639 timed_endpoints=84022 exceptions=13 excepted_endpoints=3257 max_delays_ns=1.111
+
+The slack reports of that run give setup +45.9 ps at SS_update, +185.9 at TT_update and +254.0 at FF_update,
+and hold +7.6, +14.2 and +26.8 ps at FF_update, TT_update and SS_update in both modes, within 0.7 ps of the
+flow's final timing. A ``record`` check of the level fails until ``runs/signoff.csv`` has its rows ("runs/signoff.csv
+has no row for epdcch_compact: run once with --record"), so the release run records them. The whole sign-off of
+the level is that of the release run r11 ("Run r11: release 1.1").
