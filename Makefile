@@ -36,7 +36,7 @@ COMPACT_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share 
 
 .PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
 	check-floorplan-bad check-floorplan-compact-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
-	check-macro-places check-macro-places-bad eco-equiv-bad check-scan-select check-scan-select-bad
+	check-macro-places check-macro-places-bad eco-equiv-bad check-scan-select check-scan-select-bad congestion-map
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -209,6 +209,17 @@ doc/$(DOC_PREFIX)floorplan.png: $(BUILD)/final.def $(BUILD)/synth.v flow/floorpl
 	@grep -E 'unit|macros|cells' $(BUILD)/logs/floorplan_picture.log
 	@$(PNG_WRITE) $(BUILD)/floorplan.png +dither -colors 128 PNG8:$@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# CONGESTION MAP
+# Guide demand over the tracks that blockages leave, per tile of the global-routed design, with a summary
+# of the hottest tiles and of the dense regions, and the router's over-capacity edges marked.
+CONGESTION_DIR = $(BUILD)/congestion
+congestion-map: $(BUILD)/global_route.odb
+	@mkdir -p $(CONGESTION_DIR)
+	@CONGESTION_DB=$(BUILD)/global_route.odb CONGESTION_OUT=$(CONGESTION_DIR) $(PNR_RUN) scripts/congestion_map.tcl > $(CONGESTION_DIR)/congestion_map.log 2>&1 || { tail -n 20 $(CONGESTION_DIR)/congestion_map.log; exit 1; }
+	python3 scripts/congestion_map.py --tables $(CONGESTION_DIR) --router-report $(BUILD)/reports/global_route_congestion.rpt --out $(CONGESTION_DIR)
+	@cp $(CONGESTION_DIR)/compact_congestion.png doc/$(DOC_PREFIX)congestion.png
+	@grep -A 3 '^OVER CAPACITY' $(CONGESTION_DIR)/summary.txt
 
 # CELL ACCOUNT
 # Every component of the routed DEF by kind, written for the plan. The layout is read as it stands

@@ -75,8 +75,51 @@ holds the cells, and the detailed placement read +64.8 ps of setup with ideal cl
    pins: north edge, 104 pins over 106.76 to 130.38 um (released 106.76 to 130.38), M5 61 pins on 463 free tracks (7.59 a pin), M7 43 pins on 347 free tracks (8.07 a pin)
    pins: south edge, 129 pins over 81.61 to 136.16 um (released 81.61 to 161.00), M5 77 pins on 1037 free tracks (13.47 a pin), M7 52 pins on 795 free tracks (15.29 a pin)
 
-Global route left no overflow. Eight gcell edges went over the adjusted capacity, which keeps a quarter of each
-layer back, and all had free tracks (GRT-9010). The detailed route left 0 markers in every layout.
+Global route left no overflow. Five gcell edges of the first pass and four of the incremental pass went over the
+adjusted capacity, which keeps a quarter of each layer back, and all had free tracks (GRT-9010). The detailed route
+left 0 markers in every layout.
+
+``make congestion-map LEVEL=epdcch_compact`` (``scripts/congestion_map.tcl`` and ``.py``) reads the route guides
+of d1's global-routed database and sets each layer's guide demand against the tracks that supply wires and SRAM
+obstructions leave, less the quarter held back, on tiles of 10 x 10 gcells (5.7 um). On M3 to M7 its tile usage
+follows the router's own gcell grid with a correlation of 0.99 or more (0.92 on M2, where the router also charges
+pin access). The map is ``doc/compact_congestion.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Worst tile
+     - Mean usage
+     - Cell utilization
+   * - Occupancy check and update (``u_alloc.u_check``)
+     - 88% (M4)
+     - 58%
+     - 59%
+   * - Occupancy banks
+     - 65% (M6)
+     - 40%
+     - 61%
+   * - Candidate masks (``u_alloc.u_mask``)
+     - 61% (M6)
+     - 47%
+     - 56%
+   * - Lane sums, lane 0 and lane 1
+     - 68% and 64%
+     - 39%
+     - 57% and 58%
+   * - Beam slots' read muxes (``u_precoder.u_stage_weights``)
+     - 64% (M6)
+     - 41%
+     - 61%
+
+No tile is over 100% on any layer, and the median tile uses 33% (90th percentile 53%). The ten hottest tiles lie
+in two places: a band at x 34 to 68 um and y 74 to 86 um, where the allocator checks the eight candidate masks
+against the occupancy view and writes back to the view and all eight banks (M4 at 83% to 88%, cells at 53% to 59%
+of the free area), and M6 over the coded-bit memory ``u_mapper.g_buffer[3]``, which 53 mapper nets cross. Every
+gcell edge that the router reported over its adjusted capacity lies in the first band (tiles of rank 2, 3 and 9).
+The names of the cells that synthesis left without a hierarchy are taken from the module that most of their loads
+belong to, so the units of the table are partly inferred.
 
 Power grid
 ----------
