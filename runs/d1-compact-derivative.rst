@@ -205,7 +205,8 @@ hour, against 6 minutes for a whole func session. The exception now names the D 
 instance-name lists and cuts hold from the other clock to them, which covers the same paths. The layout rebuilt
 with it is byte for byte d1's (routed DEF SHA-256 ``69938e2da2346d83...``), with the same flow timing.
 
-``signoff run signoff/epdcch_compact.toml --only timing`` on that layout, beside a first start of the release run (stopped, see r11):
+``signoff run signoff/epdcch_compact.toml --only timing`` on that layout, beside a first start of the release
+run (stopped, see r11):
 
 .. code-block:: text
 
@@ -221,6 +222,21 @@ with it is byte for byte d1's (routed DEF SHA-256 ``69938e2da2346d83...``), with
 
 The slack reports of that run give setup +45.9 ps at SS_update, +185.9 at TT_update and +254.0 at FF_update,
 and hold +7.6, +14.2 and +26.8 ps at FF_update, TT_update and SS_update in both modes, within 0.7 ps of the
-flow's final timing. A ``record`` check of the level fails until ``runs/signoff.csv`` has its rows ("runs/signoff.csv
+flow's final timing. The own checks of the level, run by hand on the same layout (``make check-... LEVEL=epdcch_compact``):
+
+.. code-block:: text
+
+   scan shift: PASS, 64 chains of up to 310 flops shifted for 374 cycles
+   xcheck: PASS, no control output unknown after reset
+   clock tree: SS_update ok, 18913 sinks, insertion 299.6 ps (at most 350), skew 47.5 ps (at most 80)
+   clock tree: TT_update ok, 18913 sinks, insertion 223.6 ps (at most 350), skew 34.7 ps (at most 80)
+   clock tree: FF_update ok, 18913 sinks, insertion 181.2 ps (at most 350), skew 27.8 ps (at most 80)
+   vt share: PASS, 1632 of 87330 cells SLVT (1.9%, at most 25%)
+   scan chains: PASS, 64 chains of 246 to 310 flops
+   banned cells: PASS, no banned instance among 469614
+   floorplan: PASS, utilization, keep-outs, pin sides, macro orientation, chains and layers
+   scan select: PASS, 19633 of 19633 scan flops take SE from scan_en through 3 to 8 buffers (770 in the tree), scan_en held at 1 in shift.sdc; the exception's lists name 18893 on clk, 740 on ring_clk
+
+A ``record`` check of the level fails until ``runs/signoff.csv`` has its rows ("runs/signoff.csv
 has no row for epdcch_compact: run once with --record"), so the release run records them. The whole sign-off of
 the level is that of the release run r11 ("Run r11: release 1.1").
