@@ -5,45 +5,56 @@ These notes are for the SoC team that places four copies of ``epdcch``. The port
 in the interface specification (section Ports and the sections after it), and the floorplan, clocking and power
 grid are in the plan (sections Floorplan, Clocks, resets and crossings, and Power grid).
 
-We hand the block off at two levels. The frozen level ``epdcch`` is the layout of the frozen RTL on the installed
-kit. The ECO level ``epdcch_eco`` is that layout after the kit-update ECO (plan, section Kit update), checked for
-banned cells, repaired on the updated kit and routed again where it changed. Both levels have the same outline,
-pins, macro places and supply pins, so either one can be placed in the SoC and swapped for the other.
+We hand the block off at three levels. The frozen level ``epdcch`` is the layout of the frozen RTL on the
+installed kit. The ECO level ``epdcch_eco`` is that layout after the kit-update ECO (plan, section Kit update),
+checked for banned cells, repaired on the updated kit and routed again where it changed. These two have the same
+outline, pins, macro places and supply pins, so either one can be placed in the SoC and swapped for the other. The
+compact derivative ``epdcch_compact`` is a new layout of the same RTL on the updated kit in an outline 18% smaller,
+with every port on its released edge and in its released order (section Compact derivative).
 
 Levels and databases
 --------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 28 28 28
 
    * - Item
      - Frozen level ``epdcch``
      - ECO level ``epdcch_eco``
+     - Compact level ``epdcch_compact``
    * - Kit and corners
      - installed kit, SS, TT and FF
      - updated kit in ``build/kit_update`` (``make kit-update``), SS_update, TT_update and FF_update
+     - the updated kit, SS_update, TT_update and FF_update
    * - Router's database
      - ``build/epdcch/finish.odb``
      - ``build/epdcch_eco/eco.odb``
+     - ``build/epdcch_compact/finish.odb``
    * - OpenROAD database
      - ``build/epdcch/final.odb``, read from the DEF
      - none kept, the views' extraction reads the DEF
+     - ``build/epdcch_compact/final.odb``, read from the DEF
    * - DEF and netlist
      - ``build/epdcch/final.def``, ``final.v``
      - ``build/epdcch_eco/final.def``, ``final.v``
+     - ``build/epdcch_compact/final.def``, ``final.v``
    * - GDS
      - ``build/epdcch/final.gds``
      - ``build/epdcch_eco/final.gds``
+     - ``build/epdcch_compact/final.gds``
    * - Parasitics
      - ``build/epdcch/final.spef``
      - extracted by ``make views`` into the views
+     - ``build/epdcch_compact/final.spef``
    * - Built by
      - ``make gds``, ``make build/epdcch/final.odb``, ``make timing``
      - ``make eco``
+     - ``make gds timing LEVEL=epdcch_compact``, after ``make gds`` and ``make kit-update``
    * - Sign-off
      - ``make signoff-level``
      - ``make signoff-level LEVEL=epdcch_eco``
+     - ``make signoff-level LEVEL=epdcch_compact``
 
 The frozen level stays rebuildable from the frozen RTL. ``make gds`` runs synthesis, every layout stage and the GDS
 merge, and each stage runs again only when the content of its inputs has changed. The ECO level is not a layout of
@@ -262,10 +273,29 @@ compact block than for the released one.
 
 The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch and the
 M6 straps (0.288 um) on 5.4 um, and sets the M5 straps (0.12 um) 4.32 um apart instead of 5.4 um, since the same
-current flows in 18% less area. Sign-off's ``ir`` check measures the block's static drop, fed at its M9 pins, at
-every whole run of the level, and the README gives the figure of the release run beside the released levels'
-1.37%. What the block does not take of the 2.5% of the whole hierarchy is left to the SoC's grid up to the block's
-pins.
+current flows in 18% less area. Sign-off's ``ir`` check, fed at the block's M9 pins, measured in run d2, the
+compact level's first whole sign-off (record "Run d1: the compact derivative", section Run d2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Static drop, worst cell
+     - Released levels (r11, frozen level, the same layout as r8 to r10)
+     - ``epdcch_compact`` (d2)
+   * - ``VDD``
+     - 1.29% (9.0 mV)
+     - 0.80% (5.6 mV)
+   * - ``VSS``
+     - 1.37% (9.6 mV)
+     - 1.26% (8.8 mV)
+   * - Left to the SoC of 2.5% (17.5 mV) per rail
+     - 1.13% (7.9 mV) on ``VSS``, the worse rail
+     - 1.24% (8.7 mV) on ``VSS``, 1.70% (11.9 mV) on ``VDD``
+
+The compact block therefore leaves the SoC's grid up to its pins slightly more of the hierarchy's 2.5% than the
+released block does, although it draws the same power (89.7 mW, estimate) in 18% less area. The drop, like the
+power, is an estimate while the SRAMs have no power views.
 
 Bring-up
 --------

@@ -240,3 +240,75 @@ flow's final timing. The own checks of the level, run by hand on the same layout
 A ``record`` check of the level fails until ``runs/signoff.csv`` has its rows ("runs/signoff.csv
 has no row for epdcch_compact: run once with --record"), so the release run records them. The whole sign-off of
 the level is that of the release run r11 ("Run r11: release 1.1").
+
+Run d2
+------
+
+Run d2 is the compact level's first whole sign-off: ``make signoff-level LEVEL=epdcch_compact THREADS=6
+SIGNOFF_FLAGS=--record`` in the working build at b9aceda, whose flow, constraints and limits are those of the
+release commit d6e6a62 (the commits between them add records, the congestion map and its make target). The frozen
+level's build was copied from the clean checkout of the release run r11 (routed DEF ``ce8e441f...``), since the
+compact level places its pins from that DEF and ``make signoff-level`` of the compact level alone does not build
+it (a first start without it stopped at "No rule to make target 'build/epdcch/final.def'"). It ran beside r11,
+from 03:28 to 05:36 on 2026-12-24.
+
+The flow rebuilt the layout byte for byte (routed DEF SHA-256 ``69938e2da2346d83...``), with the flow's final
+timing of d1 (func SS_update setup +45.9 ps, hold FF_update +7.6 ps). ``signoff run
+signoff/epdcch_compact.toml --record``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 455 s
+   PASS  lvs          7 of 7 items passed, 596 s
+   PASS  slack        36 of 36 items passed, 2792 s
+   PASS  ir           2 of 2 items passed, 2958 s
+   PASS  routing      6 of 6 items passed, 3232 s
+   PASS  coverage     8 of 8 items passed, 3488 s
+   PASS  gatesim      24 of 24 items passed, 4457 s
+   PASS  sdc          23 of 23 items passed, 5038 s
+   PASS  drc          3 of 3 items passed, 5446 s
+   PASS  mutants      2 of 2 items passed, 5805 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS epdcch_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(an excerpt: every one of the 29 checks passed; the others were size, placement, structure, design, equiv,
+grid, crossings, macros, bench, power, parasitics, electrical, corners, rtl, exceptions, clocks and
+constrained). Items read from the report:
+
+.. code-block:: text
+
+   ir      drop/VDD  0.80071 % (at most 2.5), 5.6 mV at u_alloc.u_record.macro[1].u_sram.u_macro (72.512, 140.304)
+   ir      drop/VSS  1.2574 % (at most 2.5), 8.8 mV at u_alloc.u_record.macro[0].u_sram.u_macro (72.512, 161.616)
+   power   total     89.72 mW on the run test=workload, mode func, corner TT_update
+   drc     deck      ran 258 rules (on 83 of the die's 414 windows)
+   lvs     opens     0 of 94067 nets open; shorts 0; ports: 0 of 1534 lack their label
+   routing rules     0 violations; top_layer 0 nets above M7
+   coverage          lines 99.89 % (1817 of 1819), branches 99.698 % (660 of 662)
+   mutants           all 29 of 30 caught (3 proved equivalent); control 17 of 20 (1 set aside)
+
+The worst cells of both rails stand at the record memories in the west half of the north row, as the estimate
+placed them. Release 1.0's layout reads 1.29% on ``VDD`` and 1.37% on ``VSS`` at the frozen level of r11, so
+the compact grid keeps the drop below release 1.0's. The mutant survivors of this draw are 4, 94, 102 and 107:
+102 is ``!shape_distributed`` in the walker's beam sharing and 107 the walker's settings load, the changes that
+r8 to r10 numbered 101 and 106 (run m1), so there is no new survivor. The own checks of the level, after the
+sign-off run:
+
+.. code-block:: text
+
+   scan shift: PASS, 64 chains of up to 310 flops shifted for 374 cycles
+   xcheck: PASS, no control output unknown after reset
+   clock tree: SS_update ok, 18913 sinks, insertion 299.6 ps (at most 350), skew 47.5 ps (at most 80)
+   clock tree: TT_update ok, 18913 sinks, insertion 223.6 ps (at most 350), skew 34.7 ps (at most 80)
+   clock tree: FF_update ok, 18913 sinks, insertion 181.2 ps (at most 350), skew 27.8 ps (at most 80)
+   vt share: PASS, 1632 of 87330 cells SLVT (1.9%, at most 25%)
+   scan chains: PASS, 64 chains of 246 to 310 flops
+   banned cells: PASS, no banned instance among 469614
+   floorplan: PASS, utilization, keep-outs, pin sides, macro orientation, chains and layers
+   scan select: PASS, 19633 of 19633 scan flops take SE from scan_en through 3 to 8 buffers (770 in the tree), scan_en held at 1 in shift.sdc; the exception's lists name 18893 on clk, 740 on ring_clk
+   signoff: every step passed
+
+``--record`` wrote the level's 17 figures to ``runs/signoff.csv`` (setup 0.045923 ns, hold 0.007639 ns, power
+89.7183 mW, cell area 13,284.6 um2, wire length 597,595 um, die 39,303 um2 at 1.28395:1). ``make cell-account``
+rewrote ``doc/compact_cell_account.inc`` with the same bytes.

@@ -16,6 +16,23 @@ epdcch,setup_slack_ns,0.065685
 epdcch,synth_cells,77724
 epdcch,timed_endpoints,84022
 epdcch,wire_length_um,626499
+epdcch_compact,bench_grant_latency,9
+epdcch_compact,bench_map_cycles,6113
+epdcch_compact,bench_map_cycles_distributed,6192
+epdcch_compact,cell_area_um2,13284.6
+epdcch_compact,core_area_um2,37595.4
+epdcch_compact,die_area_um2,39303
+epdcch_compact,die_aspect_ratio,1.28395
+epdcch_compact,excepted_endpoints,3257
+epdcch_compact,exceptions,13
+epdcch_compact,hold_slack_ns,0.007639
+epdcch_compact,max_delays_ns,1.111
+epdcch_compact,period_ns,1.111
+epdcch_compact,power_mw,89.7183
+epdcch_compact,setup_slack_ns,0.045923
+epdcch_compact,synth_cells,77724
+epdcch_compact,timed_endpoints,84022
+epdcch_compact,wire_length_um,597595
 epdcch_eco,bench_grant_latency,9
 epdcch_eco,bench_map_cycles,6113
 epdcch_eco,bench_map_cycles_distributed,6192
