@@ -23,6 +23,47 @@ step() {
   fi
 }
 
+# A step beside the others: its status line goes to build/ci/NAME.status, and finish_beside
+# counts it once it has ended.
+beside_pids=""
+beside_names=""
+start_beside() {
+  local name=$1
+  shift
+  echo "=== $name (beside the next steps)"
+  (
+    started=$(date +%s)
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      echo "ok $name ($(( $(date +%s) - started )) s)" > "build/ci/$name.status"
+    else
+      echo "FAIL $name ($(( $(date +%s) - started )) s)" > "build/ci/$name.status"
+    fi
+  ) &
+  beside_pids="$beside_pids $!"
+  beside_names="$beside_names $name"
+}
+
+finish_beside() {
+  local pid name
+  set -- $beside_names
+  for pid in $beside_pids; do
+    name=$1
+    shift
+    wait "$pid"
+    echo "=== $name"
+    if grep -q '^ok ' "build/ci/$name.status" 2>/dev/null; then
+      passed=$((passed + 1))
+      cat "build/ci/$name.status"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      cat "build/ci/$name.status" 2>/dev/null || echo "FAIL $name (no status written)"
+      echo "last lines of build/ci/$name.log:"
+      tail -n 25 "build/ci/$name.log"
+    fi
+  done
+}
+
 # MODEL SELF-TEST
 model_selftest() {
   rm -rf build/ci/model_obj
@@ -75,16 +116,19 @@ signoff_early_compact() {
   signoff run signoff/epdcch_compact.toml --early build/epdcch_compact/detail_place.def --out build/signoff/ci-early-compact -j 4
 }
 
+# The early checks read the placed design and the kit update and write only their own folders,
+# so they run beside the compact level's flow, which takes the longest.
 step model_selftest model_selftest
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_pid=$!
 step flow flow
 step floorplan_check_fails_on_bad_case floorplan_check_fails_on_bad_case
-step signoff_early signoff_early
+start_beside signoff_early signoff_early
 step kit_update kit_update
-step signoff_early_eco signoff_early_eco
+start_beside signoff_early_eco signoff_early_eco
 step flow_compact flow_compact
 step signoff_early_compact signoff_early_compact
+finish_beside
 echo "=== signoff_function"
 if wait $function_pid; then
   passed=$((passed + 1))
