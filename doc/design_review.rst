@@ -218,7 +218,7 @@ The plan's compact derivative and its limits file were reviewed against the requ
      - The limit stays 2.5% per rail for the block. The derivative's M5 straps stand on a 4.32 um pitch instead of
        5.4 um, which keeps its drop near release 1.0's, and the integration notes state the measured drop and what
        it leaves the SoC.
-     - sign-off ``ir`` at ``epdcch_compact`` in d2: 0.80% ``VDD``, 1.26% ``VSS`` (release 1.0's layout 1.29%,
+     - sign-off ``ir`` at ``epdcch_compact`` in d2 and r11: 0.80% ``VDD``, 1.26% ``VSS`` (release 1.0's layout 1.29%,
        1.37%); the integration notes, section Compact derivative
    * - C2
      - The die-area goal had only a maximum, so a 35,000 um2 die (73% start, 66% fill of the free core) passed.

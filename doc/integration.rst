@@ -273,8 +273,8 @@ compact block than for the released one.
 
 The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch and the
 M6 straps (0.288 um) on 5.4 um, and sets the M5 straps (0.12 um) 4.32 um apart instead of 5.4 um, since the same
-current flows in 18% less area. Sign-off's ``ir`` check, fed at the block's M9 pins, measured in run d2, the
-compact level's first whole sign-off (record "Run d1: the compact derivative", section Run d2):
+current flows in 18% less area. Sign-off's ``ir`` check, fed at the block's M9 pins, measured in the release run
+r11 (record "Run r11: release 1.1"), as in run d2 before it:
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ compact level's first whole sign-off (record "Run d1: the compact derivative", s
 
    * - Static drop, worst cell
      - Released levels (r11, frozen level, the same layout as r8 to r10)
-     - ``epdcch_compact`` (d2)
+     - ``epdcch_compact`` (r11)
    * - ``VDD``
      - 1.29% (9.0 mV)
      - 0.80% (5.6 mV)

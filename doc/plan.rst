@@ -483,7 +483,7 @@ at TT with a fixed input activity, and is no sign-off figure:
 A closer M6 or mesh gains nothing that the estimate can tell apart, and would take M6 tracks from the RE pins and
 M7 tracks from the routes.
 
-Sign-off's ``ir`` check of run d2 measured the chosen grid at 0.80% on ``VDD`` and 1.26% on ``VSS``
+Sign-off's ``ir`` check of runs d2 and r11 measured the chosen grid at 0.80% on ``VDD`` and 1.26% on ``VSS``
 (5.6 mV and 8.8 mV), against 1.29% and 1.37% for release 1.0's layout (r11's frozen level); the integration notes give
 what that leaves the SoC (section Compact derivative). The estimate reads 2.5 to 4.4 times sign-off's drop, and
 ranks the grids only.

@@ -20,3 +20,4 @@ d1a,2026-12-23,6e9d6aa flow with release 1.0's hold margins (epdcch_compact),flo
 d1b,2026-12-23,6e9d6aa flow with hold margins 0/0/3/3 ps and the shift D-pin exception (epdcch_compact),flow final timing,+54.5,0,+8.1,0,0 (router markers),n/a,77724,3666 hold buffers; 87240 placed cells; hold TT +14.2 SS +27.7 (d1-compact-derivative.rst)
 d1,2026-12-24,6e9d6aa flow with M5 straps on 4.32 um (epdcch_compact),flow final timing + sign-off timing group,+45.9,0,+7.6,0,0 (router markers),13285 (cell area),77724,3659 hold buffers (SI 569 D 1320 SRAM 1249 logic 510 several 11); 87330 placed cells; restitched netlist EQUIVALENT; signoff --only timing PASS (slack sdc constrained exceptions clocks electrical); DEF 69938e2d (d1-compact-derivative.rst)
 d2,2026-12-24,b9aceda (flow of d6e6a62; epdcch_compact),whole sign-off of the compact level in the working build,+45.9,0,+7.6,0,0 (DRC pass),13285 (cell area),77724,SIGNOFF PASS epdcch_compact (29 passed; lock passed; record written); every own check PASS; DEF 69938e2d as d1; IR VDD 0.80% VSS 1.26%; power 89.7 mW; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 102 107); clock tree 299.6/47.5 ps SS_update; SLVT 1.9% (d1-compact-derivative.rst)
+r11,2026-12-24,d6e6a62,whole sign-off of the three levels (release 1.1),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (28 passed) epdcch_eco (29; SS_update +62.2 ps; FF_update hold +11.4 ps) and epdcch_compact (29; SS_update +45.9 ps; FF_update hold +7.6 ps; IR 0.80%/1.26%; 89.7 mW; 13285 um2) with lock; record written (released rows as committed; compact rows as d2); every own check at all three; DEFs ce8e441f and 69938e2d as before; 6 h 13 min (r11-release-1.1.rst)
