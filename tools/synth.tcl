@@ -1,20 +1,35 @@
-lassign $argv top file_list sdc_file out_dir parameters
+lassign $argv top file_list sdc_files out_dir parameters
 file mkdir $out_dir
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
+# A level on the updated kit names the folder that make kit-update writes: its cell Liberty and its
+# wire figures stand in for the installed kit's. The SRAM views come from the installed kit.
+set cell_lib_dir $lib_dir
+set rc_file $platform/setRC.tcl
+if {[info exists env(SYNTH_KIT_DIR)] && $env(SYNTH_KIT_DIR) ne ""} {
+    set cell_lib_dir $env(SYNTH_KIT_DIR)/lib
+    set rc_file $env(SYNTH_KIT_DIR)/setRC.tcl
+}
+proc cell_library {stem} {
+    set found [glob -nocomplain $::cell_lib_dir/$stem $::cell_lib_dir/$stem.gz]
+    if {[llength $found] != 1} {
+        error "synth: [llength $found] files for $stem in $::cell_lib_dir"
+    }
+    return [lindex $found 0]
+}
 source flow/dont_use.tcl
 set_thread_count 4
 
 # LIBRARIES
 # The first library sets the time unit (ps). Flops and clock gates come in LVT only, logic in LVT and SLVT.
 foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty [cell_library asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib]
+    read_liberty [cell_library asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib]
+    read_liberty [cell_library asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib]
+    read_liberty [cell_library asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib]
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty [cell_library asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
     read_liberty $lib_dir/$macro.lib
 }
@@ -26,7 +41,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x34} {
     read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+flow_source $rc_file
 
 # SOURCES
 set sources {}
@@ -50,10 +65,18 @@ set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L 
 # SLVT leaks about ten times as much as LVT, so it is priced to stay well under a quarter of the cells.
 set_layout_estimate -figures {leak_price 0.3}
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# A level's constraints may come as several files, read in order.
+foreach sdc_file $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # BUILD
-synthesize -effort medium -stages $out_dir/stages
+# A level may ask for more effort, as the speed grade does.
+set effort medium
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort $env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt

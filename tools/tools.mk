@@ -9,6 +9,8 @@ EQUIV := eqcheck
 THREADS := 4
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# The layout stages take the thread count that the level's settings pin.
+LAYOUT_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 EQUIV_RUN = bash tools/equiv.sh
 ECO_EQUIV_RUN = bash tools/eco_equiv.sh
 
