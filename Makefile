@@ -4,22 +4,38 @@ DESIGN_JSON ?= design.json
 
 # LEVELS
 # The level that the own checks and the sign-off judge: epdcch, epdcch_eco (the kit-update ECO of
-# epdcch) or epdcch_compact (the compact derivative, a layout of its own on the updated kit). The
-# flow's stages build epdcch, or epdcch_compact when that is the level.
+# epdcch), epdcch_compact (the compact derivative) or epdcch_fast (the 1 GHz speed grade); the last
+# two are layouts of their own on the updated kit. The flow's stages build epdcch, or the derivative
+# when that is the level.
 LEVEL ?= epdcch
 LEVEL_BUILD = build/$(LEVEL)
+NEW_LAYOUT_LEVELS := epdcch_compact epdcch_fast
 ifeq ($(LEVEL),epdcch_compact)
 FLOW_LEVEL := epdcch_compact
 LEVEL_INPUTS := build/kit_update/manifest.txt
 DOC_PREFIX := compact_
+else ifeq ($(LEVEL),epdcch_fast)
+FLOW_LEVEL := epdcch_fast
+LEVEL_INPUTS := build/kit_update/manifest.txt
+DOC_PREFIX := fast_
 else
 FLOW_LEVEL := epdcch
 LEVEL_INPUTS :=
 DOC_PREFIX :=
 endif
+NEW_LAYOUT := $(filter $(NEW_LAYOUT_LEVELS),$(FLOW_LEVEL))
 BUILD := build/$(FLOW_LEVEL)
 export BUILD_DIR := $(BUILD)
 export FLOW_LEVEL
+
+# A level's settings name its constraint files, the thread count of its layout and the effort of
+# its synthesis; the Makefile reads them from there.
+LEVEL_FILE := flow/levels/$(FLOW_LEVEL).tcl
+level_setting = $(shell sed -n 's/^set $(1)  *{*\([^}]*\)}*.*$$/\1/p' $(LEVEL_FILE))
+FUNC_SDC := $(or $(call level_setting,func_sdc_files),constraints/func.sdc)
+SHIFT_SDC := $(call level_setting,shift_sdc_files)
+LAYOUT_THREADS := $(call level_setting,layout_threads)
+SYNTH_EFFORT := $(call level_setting,synth_effort)
 
 TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 # RTL paths count from the folder of DESIGN_JSON, so that a copy of another commit can be built.
@@ -34,8 +50,8 @@ COMPACT_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share 
 	check-floorplan-final check-scan-select
 
 
-.PHONY: ci synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
-	check-floorplan-bad check-floorplan-compact-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+.PHONY: ci signoff-inputs synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
+	check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
 	check-macro-places check-macro-places-bad eco-equiv-bad check-scan-select check-scan-select-bad congestion-map
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -64,18 +80,19 @@ ci-flow: check-flow check-floorplan equiv
 # these change, so a stage runs again when the content of its inputs changes, not their dates.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # Each stage's wall time and peak memory go to logs/usage.txt.
 MEASURE := $(if $(wildcard /usr/bin/time),/usr/bin/time -f '%e %M' -o $(BUILD)/logs/usage.new)
 
 define run_stage
+	@test -n "$(LAYOUT_THREADS)" || { echo "$(LEVEL_FILE) pins no layout_threads"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	@echo "[$(1)] flow/$(1).tcl"
 	@start=$$(date +%s); \
-	  $(MEASURE) $(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
+	  $(MEASURE) $(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1): failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
 	  grep -E '^(synthesis|floorplan|pdn|scan swap|scan stitch|port buffers|cts|detail route|repair|hold|extract|Design area|worst slack|tns)' $(BUILD)/logs/$(1).log; \
 	  if [ -f $(BUILD)/logs/usage.new ]; then \
 	    read seconds kilobytes < $(BUILD)/logs/usage.new; rm -f $(BUILD)/logs/usage.new; \
@@ -86,13 +103,14 @@ endef
 # SYNTHESIS
 $(BUILD)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/dont_use.tcl constraints/func.sdc,$(SYNTH_VERSION))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/dont_use.tcl $(FUNC_SDC) $(LEVEL_INPUTS),$(SYNTH_VERSION) $(SYNTH_EFFORT))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/logs
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
 	@echo "[synth] tools/synth.tcl"
-	@$(SYNTH_RUN) $(TOP) $(BUILD)/rtl.f constraints/func.sdc $(BUILD) > $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; echo "synth: failed, see $(BUILD)/logs/synth.log"; exit 1; }
+	@SYNTH_KIT_DIR=$(if $(LEVEL_INPUTS),$(KIT_UPDATE)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_RUN) $(TOP) $(BUILD)/rtl.f "$(FUNC_SDC)" $(BUILD) > $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; echo "synth: failed, see $(BUILD)/logs/synth.log"; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth_results.txt
 
 # UNIT SIZES
@@ -118,16 +136,18 @@ unit-sizes: $(BUILD)/synth.v
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database; its stamp covers that database's content.
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v constraints/func.sdc $(LEVEL_INPUTS)
-$(BUILD)/pdn.sum: $(BUILD)/floorplan.odb $(if $(filter epdcch_compact,$(FLOW_LEVEL)),build/epdcch/final.def flow/ordered_pins.tcl)
+# The speed grade takes the released outline and pins, the compact level the released pin order.
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(FUNC_SDC) $(LEVEL_INPUTS) $(if $(filter epdcch_fast,$(FLOW_LEVEL)),build/epdcch/final.def)
+$(BUILD)/pdn.sum: $(BUILD)/floorplan.odb $(if $(filter epdcch_compact,$(FLOW_LEVEL)),build/epdcch/final.def flow/ordered_pins.tcl) \
+	$(if $(filter epdcch_fast,$(FLOW_LEVEL)),build/epdcch/final.def flow/released_pins.tcl)
 $(BUILD)/scan_swap.sum: $(BUILD)/pdn.odb
-$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb constraints/func.sdc flow/port_buffers.tcl
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb $(FUNC_SDC) flow/port_buffers.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb
-$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb constraints/func.sdc flow/port_buffers.tcl
+$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch.odb $(FUNC_SDC) flow/port_buffers.tcl
 
 # From the clock tree on, both modes are timed at the slow and fast corners.
-MODE_FILES := constraints/func.sdc constraints/shift.sdc flow/scenes.tcl $(if $(filter epdcch_compact,$(FLOW_LEVEL)),constraints/shift_scan_select.sdc)
-$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl $(if $(filter epdcch_compact,$(FLOW_LEVEL)),flow/scan_restitch.tcl)
+MODE_FILES := $(FUNC_SDC) $(SHIFT_SDC) flow/scenes.tcl
+$(BUILD)/cts.sum: $(BUILD)/detail_place.odb $(MODE_FILES) flow/port_buffers.tcl $(if $(NEW_LAYOUT),flow/scan_restitch.tcl)
 $(BUILD)/global_route.sum: $(BUILD)/cts.odb $(MODE_FILES) flow/port_buffers.tcl
 $(BUILD)/detail_route.sum: $(BUILD)/global_route.odb $(MODE_FILES)
 $(BUILD)/repair.sum: $(BUILD)/hold.odb $(MODE_FILES) flow/port_buffers.tcl flow/reroute.tcl
@@ -239,7 +259,7 @@ cell-account-bad:
 # the cell in every one of them is epdcch, so that the integrating level takes any level by its
 # file names alone.
 views:
-	@for level in epdcch epdcch_eco epdcch_compact; do \
+	@for level in epdcch epdcch_eco epdcch_compact epdcch_fast; do \
 	  $(MAKE) --no-print-directory views-level LEVEL=$$level || exit 1; \
 	done
 
@@ -256,7 +276,7 @@ VIEW_DB = $(LEVEL_BUILD)/eco.odb
 VIEW_SOURCE = $(LEVEL_BUILD)/final.def
 VIEW_KIT = $(KIT_UPDATE)/manifest.txt
 VIEW_RUN = KIT_UPDATE_DIR=$(KIT_UPDATE)
-else ifeq ($(LEVEL),epdcch_compact)
+else ifneq ($(filter $(NEW_LAYOUT_LEVELS),$(LEVEL)),)
 VIEW_CORNERS := SS_update TT_update FF_update
 VIEW_DB = $(LEVEL_BUILD)/finish.odb
 VIEW_SOURCE = $(LEVEL_BUILD)/final.spef
@@ -271,12 +291,11 @@ VIEW_SPEF = $(VIEW_DIR)/$(LEVEL)_$(firstword $(VIEW_CORNERS)).spef
 VIEW_ENV = BUILD_DIR=$(LEVEL_BUILD) VIEW_NAME=$(LEVEL) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) $(VIEW_RUN)
 
 views-level: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL).gds $(VIEW_DIR)/$(LEVEL).v \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(LEVEL)_$(mode).sdc) \
-	$(if $(filter epdcch_compact,$(LEVEL)),$(VIEW_DIR)/$(LEVEL)_shift_scan_select.sdc)
+	$(foreach file,$(FUNC_SDC) $(SHIFT_SDC),$(VIEW_DIR)/$(LEVEL)_$(basename $(notdir $(file))).sdc)
 	@ls -l $(VIEW_DIR)
 
 $(LEVEL_BUILD)/views.sum: $(VIEW_DB) $(VIEW_SOURCE) FORCE
-	$(call stamp,$(VIEW_DB) $(VIEW_SOURCE) $(VIEW_KIT) flow/views.tcl $(FLOW_SETTINGS) constraints/func.sdc,$(PNR_VERSION))
+	$(call stamp,$(VIEW_DB) $(VIEW_SOURCE) $(VIEW_KIT) flow/views.tcl $(FLOW_SETTINGS) $(FUNC_SDC),$(PNR_VERSION))
 
 # The ECO level's wires are extracted here, by OpenROAD as in the frozen level's final extraction.
 $(VIEW_DIR)/$(LEVEL).lef: $(LEVEL_BUILD)/views.sum
@@ -313,7 +332,7 @@ $(VIEW_DIR)/$(LEVEL)_%.sdc: constraints/%.sdc
 # (the kit by its manifest) and the scripts, so it runs again when their content changes.
 ECO := build/epdcch_eco
 KIT_UPDATE := build/kit_update
-ECO_RUN = ECO_DIR=$(ECO) FROZEN_DB=$(BUILD)/finish.odb KIT_UPDATE_DIR=$(KIT_UPDATE) $(PNR_RUN)
+ECO_RUN = ECO_DIR=$(ECO) FROZEN_DB=$(BUILD)/finish.odb KIT_UPDATE_DIR=$(KIT_UPDATE) $(LAYOUT_RUN)
 
 $(ECO)/eco.sum: $(BUILD)/finish.odb $(KIT_UPDATE)/manifest.txt FORCE
 	$(call stamp,$(BUILD)/finish.odb $(BUILD)/final.def $(KIT_UPDATE)/manifest.txt eco/eco.tcl $(MODE_FILES) flow/port_buffers.tcl $(FLOW_SETTINGS),$(PNR_VERSION))
@@ -416,10 +435,25 @@ check-floorplan-compact-bad:
 	  grep -q 'inside the keep-out of pin' build/cases/check_compact_macro_moved.log || { echo "check-floorplan-compact-bad: the pin keep-out did not fail"; exit 1; }; \
 	  echo "check-floorplan-compact-bad: the check failed, as it must"
 
+# The check at the speed grade, on its own placed design with one RE output pin moved along its edge
+# and one dci pin put on another layer, where the check of the released pins must fail.
+check-floorplan-fast-bad:
+	@$(MAKE) --no-print-directory LEVEL=epdcch_fast build/epdcch_fast/detail_place.odb
+	@mkdir -p build/cases
+	@echo "[check_floorplan] tests/cases/fast_floorplan"
+	@CASE_SOURCE=build/epdcch_fast/detail_place.odb CASE_DB=build/cases/fast_pin_moved.odb FLOW_LEVEL=epdcch_fast \
+	  $(PNR_RUN) tests/cases/fast_floorplan/make_case.tcl > build/cases/fast_pin_moved.log 2>&1 || { tail -n 20 build/cases/fast_pin_moved.log; exit 1; }
+	@CHECK_DB=build/cases/fast_pin_moved.odb FLOW_LEVEL=epdcch_fast $(PNR_RUN) scripts/check_floorplan.tcl > build/cases/check_fast_pin_moved.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan):' build/cases/check_fast_pin_moved.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-fast-bad: the check passed a bad floorplan"; exit 1; fi; \
+	  grep -q 'port re_data\[0\] at' build/cases/check_fast_pin_moved.log && grep -q 'port dci_valid at' build/cases/check_fast_pin_moved.log \
+	    || { echo "check-floorplan-fast-bad: the released-pin check did not name both pins"; exit 1; }; \
+	  echo "check-floorplan-fast-bad: the check failed, as it must"
+
 # EQUIVALENCE
 # The stitched netlist against the RTL: after the stitch by location, or at the compact level after
 # the stitch by clock-tree leaf.
-ifeq ($(FLOW_LEVEL),epdcch_compact)
+ifneq ($(NEW_LAYOUT),)
 EQUIV_STAGE := cts
 EQUIV_NETLIST := cts_stitch.v
 else
@@ -445,26 +479,47 @@ SIGNOFF_STEPS := gds timing picture cell-account signoff-run $(OWN_CHECKS)
 ifeq ($(LEVEL),epdcch_eco)
 SIGNOFF_STEPS := check-kit-update eco signoff-run $(ECO_CHECKS)
 endif
-ifeq ($(LEVEL),epdcch_compact)
+ifneq ($(filter $(NEW_LAYOUT_LEVELS),$(LEVEL)),)
 SIGNOFF_STEPS := check-kit-update gds timing picture cell-account signoff-run $(COMPACT_CHECKS)
 endif
 
-# The three levels: the frozen one first, the ECO on its result, then the compact derivative. Every
-# step runs even when one before it failed, and each level ends on its own summary.
-SIGNOFF_LEVELS := epdcch epdcch_eco epdcch_compact
+# The four levels. The frozen level's layout and final timing, and the kit update, come first: the
+# three derivatives need only the frozen routed database and the kit update. Then two lanes run side
+# by side, each taking its levels in turn: the frozen level and the compact derivative in one, the
+# ECO level and the speed grade in the other. The plan follows the stage times of the 1.1 release run
+# (a level's sign-off command 1.5 h, its own checks 0.4 h, a layout under 0.2 h): two lanes of about
+# two hours each. Each level's steps go to build/signoff/LEVEL.steps.log, and its start and end to the
+# terminal. Every step runs even when one before it failed, and the summary names each level.
+SIGNOFF_LEVELS := epdcch epdcch_eco epdcch_compact epdcch_fast
+SIGNOFF_LANES := epdcch,epdcch_compact epdcch_eco,epdcch_fast
 signoff:
-	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "##### $$level"; \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
-	done; \
-	echo "##### summary"; \
+	@mkdir -p build/signoff; rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status build/signoff/$(level).log); \
+	echo "##### inputs start $$(date +%T): the frozen level's layout and final timing, the kit update"; \
+	$(MAKE) --no-print-directory signoff-inputs || { echo "signoff: the frozen layout or the kit update failed"; exit 1; }; \
+	echo "##### inputs end $$(date +%T)"; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( for level in $$(echo $$lane | tr , ' '); do \
+	      echo "##### $$level start $$(date +%T)"; \
+	      $(MAKE) --no-print-directory signoff-level LEVEL=$$level > build/signoff/$$level.steps.log 2>&1; \
+	      status=$$?; echo $$status > build/signoff/$$level.status; \
+	      echo "##### $$level end $$(date +%T), exit $$status"; \
+	    done ) & \
+	done; wait; \
+	echo "##### summary"; failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(grep -h -E '^SIGNOFF ' build/signoff/$$level.log 2>/dev/null | tail -n 1); \
 	  echo "$$level: $${verdict:-no verdict}"; \
+	  sed -n '/^=== summary/,$$p' build/signoff/$$level.steps.log | grep -E ': (PASS|FAIL)|^signoff:' | sed "s/^/  /"; \
+	  test "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
-	echo "signoff: all three levels passed every step"
+	echo "signoff: all four levels passed every step"
+
+# What every lane reads: the frozen level's layout, its OpenROAD database and final timing, and the
+# kit update, built once before the lanes start, so that no two lanes build them at once.
+signoff-inputs:
+	@$(MAKE) --no-print-directory LEVEL=epdcch build/epdcch/final.gds build/epdcch/final.odb build/epdcch/reports/timing.txt
+	@$(MAKE) --no-print-directory kit-update
 
 signoff-level:
 	@rm -f $(LEVEL_BUILD)/logs/check-*.log build/signoff/$(LEVEL).log; failed=""; \
@@ -507,7 +562,7 @@ endef
 
 # The ECO level's layout is timed and simulated with the updated kit.
 FINAL = DEF=$(LEVEL_BUILD)/final.def NETLIST=$(LEVEL_BUILD)/final.v BUILD_DIR=$(LEVEL_BUILD) \
-	$(if $(filter epdcch_eco epdcch_compact,$(LEVEL)),KIT_UPDATE_DIR=$(KIT_UPDATE))
+	$(if $(filter epdcch_eco $(NEW_LAYOUT_LEVELS),$(LEVEL)),KIT_UPDATE_DIR=$(KIT_UPDATE))
 
 check-scan-shift: $(LEVEL_BUILD)/final.def $(LEVEL_BUILD)/final.v
 	$(call own_check,$@,$(FINAL) $(OPENROAD_RUN) signoff/scripts/scan_shift.tcl)
@@ -612,7 +667,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad check-floorplan-compact-bad $(addsuffix -bad,$(OWN_CHECKS)) check-scan-select-bad check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
+check-bad: check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad $(addsuffix -bad,$(OWN_CHECKS)) check-scan-select-bad check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -109,7 +109,9 @@ if {$restitch_after_tree} {
 # built. The SRAMs' hold margin is set again after them, so that it stands over the constraints'
 # own uncertainty.
 set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
+foreach file $func_sdc_files {
+    read_sdc -mode func $file
+}
 foreach file $shift_sdc_files {
     read_sdc -mode shift $file
 }

@@ -4,7 +4,9 @@ foreach file $liberty_files {
     read_liberty $file
 }
 read_db $build_dir/scan_stitch.odb
-read_sdc $sdc_file
+foreach file $func_sdc_files {
+    read_sdc $file
+}
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
 source $rc_dir/setRC.tcl

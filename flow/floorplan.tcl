@@ -8,7 +8,9 @@ foreach file $liberty_files {
 }
 read_verilog $build_dir/synth.v
 link_design $design_top
-read_sdc $sdc_file
+foreach file $func_sdc_files {
+    read_sdc $file
+}
 source $rc_dir/setRC.tcl
 
 set db [ord::get_db]
@@ -42,6 +44,17 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]
 set core_height [expr {$grid * round($core_area / $core_width / $grid)}]
 set margin 2.16
+if {$released_outline ne ""} {
+    set channel [open $released_outline]
+    set released [read $channel]
+    close $channel
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $released -> die_x1 die_y1]} {
+        error "floorplan: no die area in $released_outline"
+    }
+    set core_width [expr {$die_x1 / double($dbu) - 2 * $margin}]
+    set core_height [expr {$die_y1 / double($dbu) - 2 * $margin}]
+    puts [format "floorplan: the released outline of %s, core %.2f x %.2f um" $released_outline $core_width $core_height]
+}
 puts [format "synthesis: %.0f um2 of cells (scan flops), %.0f um2 of macros; core %.2f x %.2f um" \
           $cell_area $macro_area $core_width $core_height]
 
@@ -167,7 +180,7 @@ set east_column [expr {$grid * ceil($re_outputs * $scan_flop_area / 0.4 / $core_
 set least_gap 21.6
 set row_width [expr {max([group_width $north_west] + [group_width $north_east], \
                           [group_width $south_west] + [group_width $south_east]) + $east_column + $least_gap}]
-if {$row_width > $core_width} {
+if {$row_width > $core_width && $released_outline eq ""} {
     puts [format "floorplan: macro rows need %.2f um; the core widens from %.2f and keeps its area" $row_width $core_width]
     set core_width [expr {$grid * ceil($row_width / $grid)}]
     set core_height [expr {$grid * round($core_area / $core_width / $grid)}]
@@ -259,7 +272,7 @@ foreach inst [concat $weights $contexts $hash_states $records $coded_bits] {
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
 
 # A level that keeps the released pin order places its pins once the supply straps stand.
-if {$ordered_pins eq ""} {
+if {$ordered_pins eq "" && $released_pins eq ""} {
     set_io_pin_constraint -pin_names [concat [get_ports dci_*] [get_ports gnt_*]] -region left:$band_mid-$band_y1
     set_io_pin_constraint -pin_names [concat [get_ports cb_*] [get_ports bw_*]] -region left:$band_y0-$band_mid
     set_io_pin_constraint -pin_names [get_ports re_*] -region right:*

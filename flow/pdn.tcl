@@ -108,5 +108,9 @@ check_power_grid -net VSS
 if {$ordered_pins ne ""} {
     source flow/ordered_pins.tcl
 }
+if {$released_pins ne ""} {
+    source flow/released_pins.tcl
+}
 
 write_db $build_dir/pdn.odb
+write_def $build_dir/pdn.def

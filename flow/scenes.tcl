@@ -26,7 +26,9 @@ if {[info exists scene_parasitics]} {
 
 # MODES
 # Both modes are timed together, so that hold repair also covers the scan shift paths.
-read_sdc -mode func $sdc_file
+foreach file $func_sdc_files {
+    read_sdc -mode func $file
+}
 foreach file $shift_sdc_files {
     read_sdc -mode shift $file
 }

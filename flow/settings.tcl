@@ -7,6 +7,8 @@ if {[info exists env(BUILD_DIR)]} {
 }
 set design_top epdcch
 set sdc_file constraints/func.sdc
+# A level may read more functional constraints after func.sdc, such as the speed grade's clock.
+set func_sdc_files [list $sdc_file]
 
 # LEVEL
 # Each layout level takes its kit, outline, grid, placement, scan and hold settings from a file of
@@ -15,6 +17,10 @@ set flow_level epdcch
 if {[info exists env(FLOW_LEVEL)] && $env(FLOW_LEVEL) ne ""} {
     set flow_level $env(FLOW_LEVEL)
 }
+# A level that drops into the released block's place takes the released outline and pins from the
+# released routed layout.
+set released_outline ""
+set released_pins ""
 source flow/levels/$flow_level.tcl
 
 # KIT VIEWS

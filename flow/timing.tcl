@@ -18,7 +18,9 @@ if {$mode eq "shift"} {
         read_sdc $file
     }
 } else {
-    read_sdc constraints/$mode.sdc
+    foreach file $func_sdc_files {
+        read_sdc $file
+    }
 }
 
 # The kit's default transition limit, which sign-off applies to every pin, as in the repair stages.

@@ -49,9 +49,12 @@ if {$env(VIEW_STEP) eq "extract"} {
     # CONSTRAINTS
     # The functional constraints without their driving cell, since the integrating level drives the
     # ports with its own cells. The clock arrival printed next then starts at the port.
-    set channel [open $sdc_file]
-    set text [read $channel]
-    close $channel
+    set text ""
+    foreach file $func_sdc_files {
+        set channel [open $file]
+        append text [read $channel]
+        close $channel
+    }
     regsub -all -line {^set_driving_cell .*$} $text {} text
     set channel [file tempfile view_sdc /tmp/view_sdc.tcl]
     puts $channel $text

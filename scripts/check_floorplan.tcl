@@ -48,8 +48,31 @@ foreach inst [$block getInsts] {
 # repair adds.
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set start [property start_utilization]
+# A level in the released outline starts at whatever utilization its netlist gives in that outline,
+# and its die must be the released die.
+set released_text ""
+if {$released_outline ne "" || $released_pins ne ""} {
+    set released_file [expr {$released_outline ne "" ? $released_outline : $released_pins}]
+    if {[catch {set channel [open $released_file]} message]} {
+        fail "cannot read the released layout: $message"
+    } else {
+        set released_text [read $channel]
+        close $channel
+    }
+}
+if {$released_outline ne ""} {
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $released_text -> rx0 ry0 rx1 ry1]} {
+        fail "no die area in $released_outline"
+    } elseif {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $rx0 $ry0 $rx1 $ry1]} {
+        fail "die [microns [$die dx]] x [microns [$die dy]] um, not the released die of $released_outline"
+    } else {
+        ok "die [microns [$die dx]] x [microns [$die dy]] um, the released die"
+    }
+}
 if {$start eq ""} {
     fail "the database does not record its starting utilization"
+} elseif {$released_outline ne ""} {
+    ok [format "starting utilization %.3f in the released outline" $start]
 } elseif {abs($start - $utilization) > 0.01} {
     fail [format "starting utilization %.3f, not %.2f" $start $utilization]
 } else {
@@ -258,6 +281,58 @@ if {$misplaced} {
     fail "$misplaced of $checked ports on the wrong edge"
 } else {
     ok "$checked signal ports on their edges"
+}
+
+# RELEASED PINS
+# At a level that keeps the released pins, every signal pin has the layer and the box that it has in
+# the released layout.
+if {$released_pins ne "" && $released_text ne ""} {
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $released_text -> pin_text
+    set released_boxes {}
+    foreach record [split [regsub -all {\n\s*- } $pin_text "\x01"] "\x01"] {
+        if {![regexp {^(\S+) \+ NET} [string trim $record] -> name] || [regexp {\+ USE (POWER|GROUND)} $record]} {
+            continue
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record -> layer bx0 by0 bx1 by1]
+            && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $record -> x y]} {
+            dict set released_boxes [string map {\\ ""} $name] \
+                [list $layer [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+        } else {
+            fail "cannot read the released pin record of $name"
+        }
+    }
+    set moved 0
+    set same 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set here {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend here [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![dict exists $released_boxes $name]} {
+            fail "port $name has no pin in the released layout"
+            incr moved
+        } elseif {[llength $here] != 1 || [lindex $here 0] ne [dict get $released_boxes $name]} {
+            if {$moved < 10} {
+                fail "port $name at [join $here {, }], released at [dict get $released_boxes $name]"
+            }
+            incr moved
+        } else {
+            incr same
+        }
+    }
+    if {$same + $moved != [dict size $released_boxes]} {
+        fail "[dict size $released_boxes] released signal pins, [expr {$same + $moved}] here"
+    } elseif {$moved} {
+        fail "$moved of [dict size $released_boxes] signal pins away from their released layer and box"
+    } else {
+        ok "$same signal pins at their released layer and box"
+    }
 }
 
 # PIN KEEP-OUT

@@ -76,7 +76,9 @@ if {$mode eq "shift"} {
         read_sdc $file
     }
 } else {
-    read_sdc constraints/$mode.sdc
+    foreach file $func_sdc_files {
+        read_sdc $file
+    }
 }
 set_max_transition 320 [current_design]
 

@@ -8,7 +8,9 @@ foreach file $liberty_files {
     read_liberty [string map {_SS_ _TT_} $file]
 }
 read_db $env(IR_DB)
-read_sdc $sdc_file
+foreach file $func_sdc_files {
+    read_sdc $file
+}
 source $rc_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -2,6 +2,11 @@
 set cell_lib_dir $platform/lib/NLDM
 set rc_dir $platform
 
+# THREADS
+# The placer's result depends on the thread count, so each level pins its own: 8, as in the
+# release runs that gave the released DEF.
+set layout_threads 8
+
 # FLOORPLAN
 set utilization 0.53                    ;# release 1.0's outline
 set ordered_pins ""                     ;# pins placed freely within their edge regions

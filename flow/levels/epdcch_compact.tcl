@@ -4,6 +4,11 @@ set kit_update_dir build/kit_update
 set cell_lib_dir $kit_update_dir/lib
 set rc_dir $kit_update_dir
 
+# THREADS
+# The placer's result depends on the thread count, so each level pins its own: 8, as in the
+# release runs that gave the released DEF.
+set layout_threads 8
+
 # FLOORPLAN
 # The compact outline holds the frozen netlist's cells and macros at 65% and keeps every pin of the
 # released layout on its edge and in its order along that edge.

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set def_file [expr {[info exists env(DEF)] ? $env(DEF) : "$build_dir/final.def"}]
 if {[info exists env(CLOCK_TREE_SDC)]} {
-    set sdc_file $env(CLOCK_TREE_SDC)
+    set func_sdc_files [list $env(CLOCK_TREE_SDC)]
 }
 set spef_file $build_dir/clock_tree/final.spef
 set clock_name clk
@@ -50,7 +50,9 @@ if {[info exists env(CLOCK_TREE_CORNER)]} {
     }
     read_def $def_file
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+    foreach file $func_sdc_files {
+        read_sdc $file
+    }
     read_spef $spef_file
     set arrivals {}
     foreach pin [all_registers -clock_pins -clock $clock_name] {
