@@ -3,6 +3,7 @@
 # that the level drops into the released block's place. The supply pins come from the grid.
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 set channel [open $released_pins]
@@ -33,12 +34,18 @@ foreach record [split [regsub -all {\n\s*- } $pin_text "\x01"] "\x01"] {
         error "released pins: cannot read the pin record of $name in $released_pins"
     }
     set name [string map {\\ ""} $name]
-    if {[$block findBTerm $name] eq "NULL"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
         error "released pins: the design has no port $name"
     }
-    place_pin -pin_name $name -layer $layer \
-        -location [list [expr {($x + ($bx0 + $bx1) / 2.0) / $dbu}] [expr {($y + ($by0 + $by1) / 2.0) / $dbu}]] \
-        -pin_size [list [expr {($bx1 - $bx0) / double($dbu)}] [expr {($by1 - $by0) / double($dbu)}]]
+    # The box is written as it stands, to the database unit: a pin command would round an odd width
+    # about its centre.
+    foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]
+    $bpin setPlacementStatus PLACED
     incr placed
 }
 set ports 0

@@ -102,13 +102,17 @@ signoff_early_eco() {
   signoff run signoff/epdcch_eco.toml --early build/epdcch/scan_stitch.def --out build/signoff/ci-early-eco -j 4
 }
 
+# THE FROZEN LEVEL'S LAYOUT
+# The derivatives take their pins from the released layout, so the frozen level is built to its DEF.
+frozen_layout() {
+  make build/epdcch/final.def
+}
+
 # THE COMPACT DERIVATIVE THROUGH THE CLOCK TREE
-# Its pins follow the released layout, so the frozen level is built to its DEF first. Then the
-# floorplan check, the equivalence of the chains stitched again by clock-tree leaf, the check's bad
-# case at the compact outline, and sign-off's early check of the placed design.
+# The floorplan check, the equivalence of the chains stitched again by clock-tree leaf, the check's
+# bad case at the compact outline, and sign-off's early check of the placed design.
 flow_compact() {
-  make build/epdcch/final.def &&
-    make place equiv LEVEL=epdcch_compact &&
+  make place equiv LEVEL=epdcch_compact &&
     make check-floorplan-compact-bad
 }
 
@@ -116,8 +120,19 @@ signoff_early_compact() {
   signoff run signoff/epdcch_compact.toml --early build/epdcch_compact/detail_place.def --out build/signoff/ci-early-compact -j 4
 }
 
-# The early checks read the placed design and the kit update and write only their own folders,
-# so they run beside the compact level's flow, which takes the longest.
+# THE SPEED GRADE
+# Synthesis at 1 GHz and the floorplan with the released pins and the supply grid, on which sign-off's
+# early check judges the constraints and taps; then placement with the floorplan check, and the
+# check's bad case with released pins moved.
+flow_fast() {
+  make LEVEL=epdcch_fast build/epdcch_fast/pdn.odb &&
+    signoff run signoff/epdcch_fast.toml --early build/epdcch_fast/pdn.def --out build/signoff/ci-early-fast -j 4 &&
+    make LEVEL=epdcch_fast place &&
+    make check-floorplan-fast-bad
+}
+
+# The early checks read the placed design and the kit update and write only their own folders, and
+# the speed grade builds in a folder of its own, so they run beside the compact level's flow.
 step model_selftest model_selftest
 signoff_function > build/ci/signoff_function.log 2>&1 &
 function_pid=$!
@@ -126,6 +141,8 @@ step floorplan_check_fails_on_bad_case floorplan_check_fails_on_bad_case
 start_beside signoff_early signoff_early
 step kit_update kit_update
 start_beside signoff_early_eco signoff_early_eco
+step frozen_layout frozen_layout
+start_beside flow_fast flow_fast
 step flow_compact flow_compact
 step signoff_early_compact signoff_early_compact
 finish_beside
