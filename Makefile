@@ -28,14 +28,15 @@ BUILD := build/$(FLOW_LEVEL)
 export BUILD_DIR := $(BUILD)
 export FLOW_LEVEL
 
-# A level's settings name its constraint files, the thread count of its layout and the effort of
-# its synthesis; the Makefile reads them from there.
+# A level's settings name its constraint files, the thread count of its layout, and the effort and
+# the kit of its synthesis; the Makefile reads them from there.
 LEVEL_FILE := flow/levels/$(FLOW_LEVEL).tcl
 level_setting = $(shell sed -n 's/^set $(1)  *{*\([^}]*\)}*.*$$/\1/p' $(LEVEL_FILE))
 FUNC_SDC := $(or $(call level_setting,func_sdc_files),constraints/func.sdc)
 SHIFT_SDC := $(call level_setting,shift_sdc_files)
 LAYOUT_THREADS := $(call level_setting,layout_threads)
 SYNTH_EFFORT := $(call level_setting,synth_effort)
+SYNTH_KIT_DIR := $(call level_setting,synth_kit_dir)
 
 TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
 # RTL paths count from the folder of DESIGN_JSON, so that a copy of another commit can be built.
@@ -109,7 +110,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/logs
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl.f
 	@echo "[synth] tools/synth.tcl"
-	@SYNTH_KIT_DIR=$(if $(LEVEL_INPUTS),$(KIT_UPDATE)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	@SYNTH_KIT_DIR=$(SYNTH_KIT_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_RUN) $(TOP) $(BUILD)/rtl.f "$(FUNC_SDC)" $(BUILD) > $(BUILD)/logs/synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/synth.log; echo "synth: failed, see $(BUILD)/logs/synth.log"; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth_results.txt
 

@@ -272,7 +272,7 @@ foreach inst [concat $weights $contexts $hash_states $records $coded_bits] {
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
 
 # A level that keeps the released pin order places its pins once the supply straps stand.
-if {$ordered_pins eq "" && $released_pins eq ""} {
+if {$ordered_pins eq "" && $released_pin_layout eq ""} {
     set_io_pin_constraint -pin_names [concat [get_ports dci_*] [get_ports gnt_*]] -region left:$band_mid-$band_y1
     set_io_pin_constraint -pin_names [concat [get_ports cb_*] [get_ports bw_*]] -region left:$band_y0-$band_mid
     set_io_pin_constraint -pin_names [get_ports re_*] -region right:*

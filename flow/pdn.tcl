@@ -108,7 +108,7 @@ check_power_grid -net VSS
 if {$ordered_pins ne ""} {
     source flow/ordered_pins.tcl
 }
-if {$released_pins ne ""} {
+if {$released_pin_layout ne ""} {
     source flow/released_pins.tcl
 }
 

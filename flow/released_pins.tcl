@@ -6,18 +6,18 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-set channel [open $released_pins]
+set channel [open $released_pin_layout]
 set released [read $channel]
 close $channel
 set released_units 1000
 regexp {UNITS DISTANCE MICRONS (\d+)} $released -> released_units
 if {$released_units != $dbu} {
-    error "released pins: $released_pins has $released_units units a micron, the design $dbu"
+    error "released pins: $released_pin_layout has $released_units units a micron, the design $dbu"
 }
 regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $released -> die_x0 die_y0 die_x1 die_y1
 set die [$block getDieArea]
 if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $die_x0 $die_y0 $die_x1 $die_y1]} {
-    error "released pins: the die differs from the released die of $released_pins"
+    error "released pins: the die differs from the released die of $released_pin_layout"
 }
 
 regexp {\nPINS \d+ ;(.*?)\nEND PINS} $released -> pin_text
@@ -31,7 +31,7 @@ foreach record [split [regsub -all {\n\s*- } $pin_text "\x01"] "\x01"] {
     }
     if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record -> layer bx0 by0 bx1 by1]
         || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $record -> x y]} {
-        error "released pins: cannot read the pin record of $name in $released_pins"
+        error "released pins: cannot read the pin record of $name in $released_pin_layout"
     }
     set name [string map {\\ ""} $name]
     set bterm [$block findBTerm $name]
@@ -55,6 +55,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$placed != $ports} {
-    error "released pins: $placed pins in $released_pins, $ports signal ports in the design"
+    error "released pins: $placed pins in $released_pin_layout, $ports signal ports in the design"
 }
 puts "pins: $placed signal pins at their released layer, shape and place"

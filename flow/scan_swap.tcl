@@ -54,3 +54,6 @@ puts "scan swap: $swapped flops now scan flops"
 
 global_connect
 write_db $build_dir/scan_swap.odb
+# The first database with the scan flops that the shift constraints name: sign-off's early check
+# reads it as DEF.
+write_def $build_dir/scan_swap.def

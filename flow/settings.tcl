@@ -20,7 +20,7 @@ if {[info exists env(FLOW_LEVEL)] && $env(FLOW_LEVEL) ne ""} {
 # A level that drops into the released block's place takes the released outline and pins from the
 # released routed layout.
 set released_outline ""
-set released_pins ""
+set released_pin_layout ""
 source flow/levels/$flow_level.tcl
 
 # KIT VIEWS

@@ -51,8 +51,8 @@ set start [property start_utilization]
 # A level in the released outline starts at whatever utilization its netlist gives in that outline,
 # and its die must be the released die.
 set released_text ""
-if {$released_outline ne "" || $released_pins ne ""} {
-    set released_file [expr {$released_outline ne "" ? $released_outline : $released_pins}]
+if {$released_outline ne "" || $released_pin_layout ne ""} {
+    set released_file [expr {$released_outline ne "" ? $released_outline : $released_pin_layout}]
     if {[catch {set channel [open $released_file]} message]} {
         fail "cannot read the released layout: $message"
     } else {
@@ -286,7 +286,7 @@ if {$misplaced} {
 # RELEASED PINS
 # At a level that keeps the released pins, every signal pin has the layer and the box that it has in
 # the released layout.
-if {$released_pins ne "" && $released_text ne ""} {
+if {$released_pin_layout ne "" && $released_text ne ""} {
     regexp {\nPINS \d+ ;(.*?)\nEND PINS} $released_text -> pin_text
     set released_boxes {}
     foreach record [split [regsub -all {\n\s*- } $pin_text "\x01"] "\x01"] {

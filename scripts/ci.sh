@@ -121,12 +121,12 @@ signoff_early_compact() {
 }
 
 # THE SPEED GRADE
-# Synthesis at 1 GHz and the floorplan with the released pins and the supply grid, on which sign-off's
-# early check judges the constraints and taps; then placement with the floorplan check, and the
-# check's bad case with released pins moved.
+# Synthesis at 1 GHz, the floorplan with the released pins and the supply grid, and the scan swap: the
+# first database that sign-off's early check can judge, since the shift constraints name the scan
+# flops. Then placement with the floorplan check, and the check's bad case with released pins moved.
 flow_fast() {
-  make LEVEL=epdcch_fast build/epdcch_fast/pdn.odb &&
-    signoff run signoff/epdcch_fast.toml --early build/epdcch_fast/pdn.def --out build/signoff/ci-early-fast -j 4 &&
+  make LEVEL=epdcch_fast build/epdcch_fast/scan_swap.odb &&
+    signoff run signoff/epdcch_fast.toml --early build/epdcch_fast/scan_swap.def --out build/signoff/ci-early-fast -j 4 &&
     make LEVEL=epdcch_fast place &&
     make check-floorplan-fast-bad
 }

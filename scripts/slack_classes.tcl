@@ -86,6 +86,7 @@ set by_class {}
 set ports {}
 set gates {}
 set worst_of_class {}
+set unit_worst {}
 set endpoints 0
 foreach path $paths {
     set slack [get_property $path slack]
@@ -96,6 +97,10 @@ foreach path $paths {
         continue
     }
     incr endpoints
+    set unit_of_end [expr {[get_property $end_pin is_port] ? "ports" : [unit_of [get_full_name $end_pin]]}]
+    if {![dict exists $unit_worst $unit_of_end] || $slack < [dict get $unit_worst $unit_of_end]} {
+        dict set unit_worst $unit_of_end $slack
+    }
     set from [kind_of $start_pin]
     set to [kind_of $end_pin]
     set class [class_of $from $to]
@@ -138,6 +143,10 @@ set worst [sta::worst_slack -max]
 set failing_total [tcl::mathop::+ 0 {*}[dict values $by_class]]
 say [format "slack classes: %s, worst setup slack %.1f ps, %d of %d clk endpoints failing, tns %.1f ps" \
          [file tail $env(SLACK_DB)] $worst $failing_total $endpoints [sta::total_negative_slack -max]]
+say "worst slack by unit (endpoint's unit):"
+foreach unit [lsort [dict keys $unit_worst]] {
+    say [format "  %-12s %8.1f ps" $unit [dict get $unit_worst $unit]]
+}
 say "failing endpoints by unit:"
 foreach unit [lsort [dict keys $by_unit]] {
     set parts {}

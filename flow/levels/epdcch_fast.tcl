@@ -17,6 +17,8 @@ set func_sdc_files {constraints/func.sdc constraints/func_fast.sdc}
 # At the 1 GHz clock the synthesis effort is high: at global route it gave +37.9 ps against +18.0 ps
 # at the default effort (run f1).
 set synth_effort high
+# Synthesis times the cells on the updated kit's Liberty and wires, as the layout does.
+set synth_kit_dir build/kit_update
 
 # FLOORPLAN
 # The released outline and every signal pin of the released routed layout, at its layer, shape and
@@ -24,7 +26,7 @@ set synth_effort high
 set utilization 0.53
 set ordered_pins ""
 set released_outline build/epdcch/final.def
-set released_pins build/epdcch/final.def
+set released_pin_layout build/epdcch/final.def
 
 # POWER GRID
 # M5 and M6 straps, and the M7, M8 and M9 mesh. At 1 GHz the block draws about 11% more current, and
