@@ -474,8 +474,8 @@ equiv: $(BUILD)/equiv.pass
 
 # SIGN-OFF
 # Everything from synthesis to GDS, then the sign-off command and the project's own checks. Every
-# step runs even when one before it failed, and the summary names the failures. The sign-off
-# command needs up to 36 GB, so nothing runs beside it.
+# step runs even when one before it failed, and the summary names the failures. make signoff runs
+# two levels' sign-off commands side by side, and nothing else should run beside it.
 SIGNOFF_STEPS := gds timing picture cell-account signoff-run $(OWN_CHECKS)
 ifeq ($(LEVEL),epdcch_eco)
 SIGNOFF_STEPS := check-kit-update eco signoff-run $(ECO_CHECKS)
@@ -534,11 +534,14 @@ signoff-level:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; RECORD_LEVELS=LEVEL.. writes
+# those of the levels named alone, and the others' figures are compared with their rows.
 SIGNOFF_FLAGS ?=
+RECORD_LEVELS ?=
 signoff-run: $(LEVEL_BUILD)/final.gds
 	@mkdir -p build/signoff/$(LEVEL)
-	@signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) -j 4 $(SIGNOFF_FLAGS) > build/signoff/$(LEVEL).log 2>&1; status=$$?; \
+	@signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) -j 4 $(SIGNOFF_FLAGS) \
+	  $(if $(filter $(LEVEL),$(RECORD_LEVELS)),--record) > build/signoff/$(LEVEL).log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|open)' build/signoff/$(LEVEL).log | head -60; \
 	  exit $$status
 
