@@ -240,3 +240,62 @@ The plan's compact derivative and its limits file were reviewed against the requ
        free M6 tracks a pin.
      - the floorplan check at the derivative's outline, which fails on its own case of a macro in front of the RE
        pins; sign-off ``routing``
+
+1 GHz speed grade
+-----------------
+
+The plan's speed grade and its limits file were reviewed against the requirements, the plan and the sign-off
+documentation before its layout began. The port shares, the setup gap and the scaled macro power were recomputed
+and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 1 GHz the block draws about 11% more current, so its drop at the released pitches rises from 1.37% to
+       about 1.52%, and the SoC grid's own drop to the block's pins from the 1.13% that release 1.0 left it to about
+       1.26%: 2.78% in all.
+     - high
+     - The block's drop is held at 1.24% per rail at 1 GHz: M5 and M6 straps on 4.32 um instead of 5.4 um (the
+       closer M6 straps halve the drop at the SRAMs, where it peaks). The limit stays 2.5%, and the integration
+       notes give the measured drop, the pitches and widths and what is left to the SoC.
+     - sign-off ``ir`` at ``epdcch_fast`` in release run r12; the project's estimate of five grids (run f1); the
+       integration notes, section 1 GHz speed grade
+   * - F2
+     - A level took about two hours in the 1.1 release run, so four in a row take more than eight hours; one thread
+       count for all levels would change the released levels' placement and DEF.
+     - medium
+     - ``make signoff`` builds the frozen layout and the kit update first, then runs two lanes side by side (the
+       frozen level then the compact level; the ECO level then the speed grade). Each level's settings pin its
+       layout's thread count, 8 for every level.
+     - release run r12: each level's start and end, and the released DEFs ``ce8e441f`` and ``69938e2d`` rebuilt
+       byte for byte
+   * - F3
+     - The ports are kept, so the chain count is fixed at 64, and a register move that widens an accumulator could
+       pass the 400-flop chain limit.
+     - low
+     - 64 chains hold 25,600 flops against 19,633, about 5,900 of headroom; a change that adds more is out. The
+       speed grade adds no register: it is built from the frozen RTL.
+     - the own scan-chain check at ``epdcch_fast`` (64 chains of 246 to 310 flops)
+   * - F4
+     - A moved register changes the state encoding, which a register-matching equivalence check cannot prove, and
+       the bench lets 1 of 30 and 3 of 20 mutants survive.
+     - medium
+     - Each move is to be proven by a sequential equivalence check of the changed module against the frozen one,
+       with the moved registers listed. No register was moved: the closure needed no RTL change (run f1, means 1
+       to 4).
+     - sign-off ``equiv``, ``rtl``, ``bench`` and ``gatesim`` at ``epdcch_fast`` on the frozen RTL; no sequential
+       proof was run, since nothing moved
+   * - F5
+     - A fourth placed level in CI would push it further past its 20-minute aim.
+     - low
+     - CI synthesizes the speed grade and runs sign-off's early check on its first database whose scan flops the
+       shift constraints name (the scan swap), beside the compact level's flow, then places it for the floorplan
+       check and its bad case. CI aims at 20 minutes alone and stays under 30.
+     - CI timed alone on a clean clone with an empty ``HOME`` (README, section Continuous integration)

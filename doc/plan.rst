@@ -519,6 +519,60 @@ The compact layout's components by kind, as for the frozen level in section Size
 
 .. include:: compact_cell_account.inc
 
+1 GHz speed grade
+-----------------
+
+The speed grade ``epdcch_fast`` runs the core clock at 1,000 ps at ``SS_update``, for SoCs that clock their baseband
+faster, and drops into the released block's place: the released outline and every signal pin at its released
+layer, box and place. It is built from the frozen RTL on the updated kit, with its settings in
+``flow/levels/epdcch_fast.tcl`` and the shared stage scripts. Every other target is the release's.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func_fast.sdc`` is read after ``func.sdc`` and defines ``clk`` again at 1,000 ps, with its
+uncertainty and propagation, and bounds the resets and the crossings to one period, 1,000 ps; ``shift_fast.sdc``
+does the same for the reset bound after ``shift.sdc``. The port delays of ``func.sdc`` stand as written, so each port
+path keeps 111 ps less of its own. The released levels read ``func.sdc`` and ``shift.sdc`` alone, so their
+constraints and views stay as released. The bench runs at ``period_ns=1.0`` in the level's design description, so
+that the workload of the power check runs the signed-off period.
+
+Closure
+~~~~~~~
+
+Run f1 (record "Run f1: the 1 GHz speed grade, first layouts and closure") timed the released layout at 1,000 ps before any fix: -56.3 ps
+and 857 failing endpoints, 817 of them in the precoder's scaling of the lane sums (register to register), 28 in
+the mapper, 7 in the allocator and 5 in the hash; no port, macro input or clock-gate enable path failed. Of the
+plan's means, synthesis at the 1 GHz clock with high effort was enough: the precoder's worst slack on the clock tree
+rose from +21.5 to +66.1 ps, and no endpoint failed at the clock tree, at global route or at the end. SLVT cells on
+the critical cones, macro moves and RTL changes were not needed and not taken, so the level is the frozen RTL and no
+register moved. The routed layout signed off in release run r12 (``runs/``).
+
+Power grid
+~~~~~~~~~~
+
+At 1 GHz the block draws about 11% more current, and its drop is held at 1.24% per rail so that the SoC keeps the
+share that release 1.0 left it (design review row F1). Sign-off's drop peaks at an SRAM, whose current reaches its
+M5 straps from the M6 straps that cross it. The project's estimate of five grids (run f1) halves the drop at the
+SRAMs with M6 straps 4.32 um apart, and lowers it among the cells with M5 straps 4.32 um apart, so both stand on
+4.32 um (0.12 um M5 and 0.288 um M6 straps, as before). The M7 to M9 mesh and the M9 supply pins stay as released.
+The integration notes give sign-off's measured drop and what it leaves the SoC (section 1 GHz speed grade).
+
+Scan chains and hold
+~~~~~~~~~~~~~~~~~~~~
+
+As in the compact derivative: the chains are stitched again by clock-tree leaf after the tree, hold is repaired to
+the 8 ps uncertainty on the estimated wires and to 3 ps beyond it on extracted wires, the SRAM inputs keep 20 ps
+more, and ``shift`` takes no hold check on the scan flops' D pins between the clocks. The 64 chains hold 246 to
+310 flops.
+
+Cells by kind
+~~~~~~~~~~~~~
+
+The speed grade's components by kind, as for the frozen level in section Size:
+
+.. include:: fast_cell_account.inc
+
 Throughput
 ----------
 
