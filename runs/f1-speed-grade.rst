@@ -185,3 +185,38 @@ The closer M6 straps halve the drop at the SRAMs, where sign-off's worst point l
 among the cells. M5 and M6 on 4.32 um are taken (f1c, f1d): the routes closed with 0 markers and setup gained at
 global route. M5 on 3.24 um would take a third more M5 tracks for a small further gain. The mesh and its M9 supply
 pins stay as released, so the supply pins are the released ones. Sign-off's ``ir`` on f1d is in run f2.
+
+Hold buffers
+------------
+
+``scripts/hold_analysis.tcl`` and ``scripts/hold_analysis.py`` on f1d's routed database, its extraction and the
+chains stitched again by clock-tree leaf (``scan_chains_tree.txt``), as in run d1: worst FF hold +4.12 ps in
+``func``. The 3,737 hold buffers by the pins that their chains end on, beside the compact level's 3,659 (run d1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains ending on
+     - ``epdcch_fast`` (f1d)
+     - ``epdcch_compact`` (d1)
+   * - scan inputs (SI)
+     - 462
+     - 569
+   * - D pins
+     - 1,276
+     - 1,320
+   * - SRAM inputs
+     - 1,556
+     - 1,249
+   * - other logic
+     - 434
+     - 510
+   * - several kinds
+     - 9
+     - 11
+   * - total
+     - 3,737
+     - 3,659
+
+The SRAM inputs keep their own 20 ps of margin at both levels, and take 307 buffers more here than in the compact
+level; the cause of that difference was not analysed.
