@@ -5,56 +5,67 @@ These notes are for the SoC team that places four copies of ``epdcch``. The port
 in the interface specification (section Ports and the sections after it), and the floorplan, clocking and power
 grid are in the plan (sections Floorplan, Clocks, resets and crossings, and Power grid).
 
-We hand the block off at three levels. The frozen level ``epdcch`` is the layout of the frozen RTL on the
+We hand the block off at four levels. The frozen level ``epdcch`` is the layout of the frozen RTL on the
 installed kit. The ECO level ``epdcch_eco`` is that layout after the kit-update ECO (plan, section Kit update),
 checked for banned cells, repaired on the updated kit and routed again where it changed. These two have the same
 outline, pins, macro places and supply pins, so either one can be placed in the SoC and swapped for the other. The
 compact derivative ``epdcch_compact`` is a new layout of the same RTL on the updated kit in an outline 18% smaller,
-with every port on its released edge and in its released order (section Compact derivative).
+with every port on its released edge and in its released order (section Compact derivative). The speed grade
+``epdcch_fast`` is a new layout of the same RTL on the updated kit, closed at 1 GHz in the released outline and
+pins (section 1 GHz speed grade).
 
 Levels and databases
 --------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 22 22 22 22
 
    * - Item
      - Frozen level ``epdcch``
      - ECO level ``epdcch_eco``
      - Compact level ``epdcch_compact``
+     - Speed grade ``epdcch_fast``
    * - Kit and corners
      - installed kit, SS, TT and FF
      - updated kit in ``build/kit_update`` (``make kit-update``), SS_update, TT_update and FF_update
      - the updated kit, SS_update, TT_update and FF_update
+     - the updated kit, SS_update, TT_update and FF_update, at 1 GHz
    * - Router's database
      - ``build/epdcch/finish.odb``
      - ``build/epdcch_eco/eco.odb``
      - ``build/epdcch_compact/finish.odb``
+     - ``build/epdcch_fast/finish.odb``
    * - OpenROAD database
      - ``build/epdcch/final.odb``, read from the DEF
      - none kept, the views' extraction reads the DEF
      - ``build/epdcch_compact/final.odb``, read from the DEF
+     - ``build/epdcch_fast/final.odb``, read from the DEF
    * - DEF and netlist
      - ``build/epdcch/final.def``, ``final.v``
      - ``build/epdcch_eco/final.def``, ``final.v``
      - ``build/epdcch_compact/final.def``, ``final.v``
+     - ``build/epdcch_fast/final.def``, ``final.v``
    * - GDS
      - ``build/epdcch/final.gds``
      - ``build/epdcch_eco/final.gds``
      - ``build/epdcch_compact/final.gds``
+     - ``build/epdcch_fast/final.gds``
    * - Parasitics
      - ``build/epdcch/final.spef``
      - extracted by ``make views`` into the views
      - ``build/epdcch_compact/final.spef``
+     - ``build/epdcch_fast/final.spef``
    * - Built by
      - ``make gds``, ``make build/epdcch/final.odb``, ``make timing``
      - ``make eco``
      - ``make gds timing LEVEL=epdcch_compact``, after ``make gds`` and ``make kit-update``
+     - ``make gds timing LEVEL=epdcch_fast``, after ``make gds`` and ``make kit-update``
    * - Sign-off
      - ``make signoff-level``
      - ``make signoff-level LEVEL=epdcch_eco``
      - ``make signoff-level LEVEL=epdcch_compact``
+     - ``make signoff-level LEVEL=epdcch_fast``
 
 The frozen level stays rebuildable from the frozen RTL. ``make gds`` runs synthesis, every layout stage and the GDS
 merge, and each stage runs again only when the content of its inputs has changed. The ECO level is not a layout of
@@ -297,6 +308,82 @@ The compact block therefore leaves the SoC's grid up to its pins slightly more o
 released block does, although it draws the same power (89.7 mW, estimate) in 18% less area. The drop, like the
 power, is an estimate while the SRAMs have no power views.
 
+1 GHz speed grade
+-----------------
+
+The speed grade ``epdcch_fast`` is a fourth level for SoCs that clock their baseband at 1 GHz: a new layout of the
+same frozen RTL on the updated kit, synthesized and closed at 1,000 ps at ``SS_update``. It drops into the released
+block's place: its outline, every signal pin (layer, box and place), the pin order and the ``VDD`` and ``VSS`` pins
+on M9 are those of the released routed layout, which sign-off's ``frozen`` check holds against
+``build/epdcch/final.odb``. Macro places are the released ones. ``make gds LEVEL=epdcch_fast`` builds it after
+``make gds`` and ``make kit-update``, and ``make views-level LEVEL=epdcch_fast`` writes its views with the updated
+kit's corners (``epdcch_fast_SS_update.lib`` and so on), timed at 1 GHz.
+
+Its functional constraints are two files read in order, ``epdcch_fast_func.sdc`` (the released ``func.sdc``) and
+``epdcch_fast_func_fast.sdc``, which defines ``clk`` again at 1,000 ps and bounds the resets and crossings to one
+period; its shift constraints are ``epdcch_fast_shift.sdc``, ``epdcch_fast_shift_scan_select.sdc`` and
+``epdcch_fast_shift_fast.sdc``. The port delays are the released ones in picoseconds: the SoC's wires and its
+neighbours' registers keep their share, and each port path inside the block has 111 ps less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Released levels
+     - ``epdcch_fast``
+   * - Core clock at SS
+     - 900 MHz (1,111 ps)
+     - 1 GHz (1,000 ps) at ``SS_update``
+   * - Outline, pins, pin order, supply pins
+     - 248.4 x 193.32 um
+     - the same, to the database unit
+   * - ``clk`` insertion behind BUFx2, SS / TT / FF
+     - 282.9 / 210.4 / 169.4 ps (frozen)
+     - 283.0 / 211.8 / 171.7 ps at the updated corners
+   * - ``clk`` insertion from the pin, SS / TT / FF
+     - 249.5 / 188.4 / 154.3 ps (frozen)
+     - 248.5 / 189.2 / 156.1 ps
+   * - ``ring_clk`` insertion behind BUFx2, SS / TT / FF
+     - 197.5 / 149.5 / 121.9 ps (frozen)
+     - 157.5 / 114.8 / 90.9 ps
+   * - M5 and M6 supply straps
+     - 0.12 um and 0.288 um on 5.4 um
+     - 0.12 um and 0.288 um on 4.32 um
+
+The insertion figures are the ``views:`` lines of ``make views-level LEVEL=epdcch_fast`` on the layout of run f1d,
+the one signed off in r12, taken as for the released levels (section Clocks and resets). The SoC balances its
+``clk`` tree to the speed grade within 2 ps of the released block.
+
+The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch, so the
+``VDD`` and ``VSS`` pins on M9 are the released ones, and sets the M5 straps (0.12 um) and the M6 straps (0.288 um)
+4.32 um apart instead of 5.4 um. The drop peaks at the SRAMs, whose current reaches their M5 straps from the M6
+straps that cross them. At 1 GHz the block draws about 11% more current, and the SoC grid's own drop up to the
+block's pins grows with it, from the 1.13% that release 1.0 left it to about 1.26% (design review row F1), so the
+block's drop is held at 1.24% per rail. Sign-off's ``ir`` check, fed at the block's M9 pins with the macros' power
+taken 10/9 as large as at 900 MHz, measured in the release run r12 (record "Run r12: release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Static drop, worst point
+     - Released levels (r12, frozen level)
+     - ``epdcch_fast`` (r12)
+   * - ``VDD``
+     - 1.29% (9.0 mV)
+     - 0.82% (5.8 mV), at a record memory
+   * - ``VSS``
+     - 1.37% (9.6 mV)
+     - 0.82% (5.7 mV), at a record memory
+   * - Left to the SoC of 2.5% (17.5 mV) per rail
+     - 1.13% (7.9 mV) on ``VSS``, the worse rail
+     - 1.68% (11.8 mV) on either rail
+
+The speed grade therefore leaves the SoC's grid 1.68% per rail, more than the 1.26% that its own drop to the block
+reaches at 1 GHz by the estimate of design review row F1, and more than the 1.13% that release 1.0 left it. The drop,
+like the power, is an estimate while the SRAMs have no power views.
+
 Bring-up
 --------
 
@@ -313,12 +400,13 @@ After a core reset, steps 3 and 5 are repeated: the reset clears every context's
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels, the frozen one first, to ``build/epdcch/views`` and
-``build/epdcch_eco/views``, and ``make views-level LEVEL=epdcch_eco`` writes one level alone. Every file is named
-after its level (``<level>`` below is ``epdcch`` or ``epdcch_eco``), while the macro in the LEF, the cell in the
-Liberty, the module in the netlist and the design in the SPEF are ``epdcch`` at both levels. The SoC netlist
-therefore instantiates ``epdcch`` either way and takes one level or the other by its file names, and the two sets
-can stand side by side without being confused.
+``make views`` writes the views of the four levels, the frozen one first, to ``build/<level>/views``, and ``make
+views-level LEVEL=epdcch_eco`` writes one level alone. Every file is named after its level (``<level>`` below is
+``epdcch``, ``epdcch_eco``, ``epdcch_compact`` or ``epdcch_fast``), while the macro in the LEF, the cell in the
+Liberty, the module in the netlist and the design in the SPEF are ``epdcch`` at every level. The speed grade's
+Liberty is timed at 1 GHz, from its two functional constraint files. The SoC netlist
+therefore instantiates ``epdcch`` at any level and takes one level or another by its file names, and the sets can
+stand side by side without being confused.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +415,7 @@ can stand side by side without being confused.
    * - File
      - Contents
    * - ``<level>.lef``
-     - abstract with pins, supply pins and blockages (the same at both levels)
+     - abstract with pins, supply pins and blockages (the same at the frozen and ECO levels)
    * - ``<level>_<corner>.lib``
      - timing view of each corner of the level's kit, each written in a session with only that corner loaded
    * - ``<level>_<corner>.spef``
@@ -337,10 +425,12 @@ can stand side by side without being confused.
    * - ``<level>.gds``
      - layout, with the SRAMs as empty cells because the kit ships no layout for them
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - the block's constraints by mode
+     - the block's constraints by mode, with the files that a level reads after them
+       (``<level>_shift_scan_select.sdc`` at the compact level and the speed grade, ``<level>_func_fast.sdc`` and
+       ``<level>_shift_fast.sdc`` at the speed grade)
 
-The corners are SS, TT and FF for the frozen level and SS_update, TT_update and FF_update for the ECO level,
-which takes the updated Liberty with the SRAMs' typical views as the kit ships them. Each library is named after
+The corners are SS, TT and FF for the frozen level and SS_update, TT_update and FF_update for the other levels,
+which take the updated Liberty with the SRAMs' typical views as the kit ships them. Each library is named after
 its file (``epdcch_SS``, ``epdcch_eco_SS_update``).
 
 * The timing views are of the functional mode. They are written without the SDC's driving cell, so the SoC adds
