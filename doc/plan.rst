@@ -556,7 +556,9 @@ share that release 1.0 left it (design review row F1). Sign-off's drop peaks at 
 M5 straps from the M6 straps that cross it. The project's estimate of five grids (run f1) halves the drop at the
 SRAMs with M6 straps 4.32 um apart, and lowers it among the cells with M5 straps 4.32 um apart, so both stand on
 4.32 um (0.12 um M5 and 0.288 um M6 straps, as before). The M7 to M9 mesh and the M9 supply pins stay as released.
-The integration notes give sign-off's measured drop and what it leaves the SoC (section 1 GHz speed grade).
+Sign-off's ``ir`` check of release run r12 measured 0.82% on each rail (5.76 mV on ``VDD``, 5.72 mV on ``VSS``, at a
+record memory), against 1.29% and 1.37% for release 1.0's layout; the integration notes give what it leaves the SoC
+(section 1 GHz speed grade).
 
 Scan chains and hold
 ~~~~~~~~~~~~~~~~~~~~

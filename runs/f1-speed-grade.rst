@@ -1,5 +1,5 @@
 Run f1: the 1 GHz speed grade, first layouts and closure
-======================================================
+========================================================
 
 The speed grade ``epdcch_fast`` runs the core clock at 1,000 ps at ``SS_update`` on the updated kit, in the
 released outline with every signal pin at its released layer, box and place. The plan's section 1 GHz speed grade

@@ -21,3 +21,7 @@ d1b,2026-12-23,6e9d6aa flow with hold margins 0/0/3/3 ps and the shift D-pin exc
 d1,2026-12-24,6e9d6aa flow with M5 straps on 4.32 um (epdcch_compact),flow final timing + sign-off timing group,+45.9,0,+7.6,0,0 (router markers),13285 (cell area),77724,3659 hold buffers (SI 569 D 1320 SRAM 1249 logic 510 several 11); 87330 placed cells; restitched netlist EQUIVALENT; signoff --only timing PASS (slack sdc constrained exceptions clocks electrical); DEF 69938e2d (d1-compact-derivative.rst)
 d2,2026-12-24,b9aceda (flow of d6e6a62; epdcch_compact),whole sign-off of the compact level in the working build,+45.9,0,+7.6,0,0 (DRC pass),13285 (cell area),77724,SIGNOFF PASS epdcch_compact (29 passed; lock passed; record written); every own check PASS; DEF 69938e2d as d1; IR VDD 0.80% VSS 1.26%; power 89.7 mW; coverage 99.89%/99.70%; mutants 29/30 and 17/20 (survivors 4 94 102 107); clock tree 299.6/47.5 ps SS_update; SLVT 1.9% (d1-compact-derivative.rst)
 r11,2026-12-24,d6e6a62,whole sign-off of the three levels (release 1.1),+65.7,0,+11.3,0,0 (DRC pass),14159 (cell area),77724,SIGNOFF PASS epdcch (28 passed) epdcch_eco (29; SS_update +62.2 ps; FF_update hold +11.4 ps) and epdcch_compact (29; SS_update +45.9 ps; FF_update hold +7.6 ps; IR 0.80%/1.26%; 89.7 mW; 13285 um2) with lock; record written (released rows as committed; compact rows as d2); every own check at all three; DEFs ce8e441f and 69938e2d as before; 6 h 13 min (r11-release-1.1.rst)
+f1a,2026-12-24,909d489 (epdcch_fast; synthesis at 1 GHz default effort; released grid),flow final timing,+27.2,0,+3.6,0,0 (router markers),n/a,81049,first layout of the speed grade; placed +79.3 ps (ideal clocks; 0 failing) clock tree +2.4 global route +18.0; the released layout timed at 1 GHz fails 857 endpoints (-56.3 ps) (f1-speed-grade.rst)
+f1c,2026-12-24,909d489 (epdcch_fast; synthesis at 1 GHz high effort; M5 and M6 straps 4.32 um),flow final timing,+50.5,0,+6.4,0,0 (router markers),n/a,78596,placed +95.3 clock tree +35.0 global route +46.7 ps; precoder +66.1 ps on the clock tree against +21.5 with release 1.0's netlist (f1-speed-grade.rst)
+f1d,2026-12-24,70a3332 (epdcch_fast; pins written to the database unit),flow final timing,+30.1,0,+4.1,0,0 (router markers),13446.9 (cell area),78576,DEF 4bc1d5a8; 0 failing endpoints; 3737 hold buffers (SI 462 D 1276 SRAM 1556 logic 434 several 9); 89038 placed cells; frozen check PASS (f1-speed-grade.rst)
+r12,2026-12-24,e76f82c,whole sign-off of the four levels (release 1.2),+30.5 (epdcch_fast SS_update at 1 GHz),0,+4.1 (epdcch_fast FF_update),0,0 (DRC pass),13446.9 (epdcch_fast cell area),78576 (epdcch_fast),SIGNOFF PASS epdcch (29) epdcch_eco (30) epdcch_compact (30) with record unchanged and epdcch_fast (29; record written) with lock and frozen; every own check at all four; DEFs ce8e441f 69938e2d 4bc1d5a8; epdcch_fast IR 0.82%/0.82%; 99.4 mW; clock tree 320.1/55.7 ps SS_update; SLVT 0.8%; two lanes; 5 h 43 min (r12-release-1.2.rst)

@@ -50,3 +50,20 @@ epdcch_eco,setup_slack_ns,0.062248
 epdcch_eco,synth_cells,77724
 epdcch_eco,timed_endpoints,84022
 epdcch_eco,wire_length_um,626499
+epdcch_fast,bench_grant_latency,9
+epdcch_fast,bench_map_cycles,6103
+epdcch_fast,bench_map_cycles_distributed,6195
+epdcch_fast,cell_area_um2,13446.9
+epdcch_fast,core_area_um2,46131.1
+epdcch_fast,die_area_um2,48020.7
+epdcch_fast,die_aspect_ratio,1.28492
+epdcch_fast,excepted_endpoints,4344
+epdcch_fast,exceptions,17
+epdcch_fast,hold_slack_ns,0.004118
+epdcch_fast,max_delays_ns,1
+epdcch_fast,period_ns,1
+epdcch_fast,power_mw,99.3951
+epdcch_fast,setup_slack_ns,0.03048
+epdcch_fast,synth_cells,78576
+epdcch_fast,timed_endpoints,84022
+epdcch_fast,wire_length_um,630069
