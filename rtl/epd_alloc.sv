@@ -561,8 +561,8 @@ module epd_alloc
 
   assign gnt_valid = link_valid && !rst;
 
-  // The link register has no reset, so the kind is held at zero while no response is valid.
-  assign gnt_kind = link.kind & {2{link_valid}};
+  // The link register has no reset, so the kind is held at zero while the port's valid is low.
+  assign gnt_kind = link.kind & {2{gnt_valid}};
   assign gnt_reason = link.reason;
   assign gnt_carrier = link.carrier;
   assign gnt_frame = link.frame;

@@ -37,6 +37,7 @@ module epd_mapper_walk_scan #(
   import epd_pkg::*;
 
   localparam int LIST = 8;
+  localparam int REPLAY = 16;
 
   function automatic logic [4:0] popcount(input logic [23:0] bits);
     logic [1:0] pairs [12];
@@ -70,7 +71,12 @@ module epd_mapper_walk_scan #(
   logic        request;
   logic        inflight;
   logic [4:0]  inflight_grant;
+  logic [4:0]  inflight_position;
   logic        deferred;
+  logic        from_list;
+  logic [4:0]  replay_count;
+  logic [4:0]  defer_count;
+  logic [4:0]  replay_grant [REPLAY];
   logic [3:0]  list_count;
   logic [3:0]  pass_base;
   logic [7:0]  list_beam [LIST];
@@ -79,6 +85,7 @@ module epd_mapper_walk_scan #(
   // capture stage
   logic        capture_valid;
   logic [4:0]  capture_grant;
+  logic [4:0]  capture_position;
   logic [23:0] capture_bitmap;
   logic [4:0]  capture_ecce;
   logic [2:0]  capture_level;
@@ -89,6 +96,7 @@ module epd_mapper_walk_scan #(
   // descriptor stage
   logic        shape_valid;
   logic [4:0]  shape_grant;
+  logic [4:0]  shape_position;
   logic [7:0]  shape_start;
   logic        shape_touch;
   logic        shape_distributed;
@@ -100,15 +108,21 @@ module epd_mapper_walk_scan #(
   logic [7:0]  shape_beam109;
 
   logic [5:0]  grant_count;
+  logic [5:0]  pass_count;
+  logic [4:0]  read_grant;
   logic        granted;
   logic        replay;
   logic        pass_done;
 
+  // The first pass of a pair reads every grant record of the carrier. A later pass reads only the grants that the
+  // pass before it deferred, from the replay list.
   assign grant_count = grants[6 * carrier +: 6];
+  assign pass_count = from_list ? {1'b0, replay_count} : grant_count;
+  assign read_grant = from_list ? replay_grant[grant_next[3:0]] : grant_next[4:0];
   assign granted = request && record_grant;
   assign record_request = request;
   assign record_carrier = carrier;
-  assign record_address = {slot, grant_next[4:0]};
+  assign record_address = {slot, read_grant};
 
   // CARRIER FIELDS
   logic [CFG_CARRIER_BITS-1:0] cfg;
@@ -324,10 +338,10 @@ module epd_mapper_walk_scan #(
         pair_first = 5'(b);
       end
     end
-    grant_after = replay ? {1'b0, shape_grant} : (granted ? grant_next + 6'd1 : grant_next);
+    grant_after = replay ? {1'b0, shape_position} : (granted ? grant_next + 6'd1 : grant_next);
   end
 
-  assign pass_done = (state == STATE_SCAN) && (grant_next >= grant_count) && !request && !inflight && !capture_valid
+  assign pass_done = (state == STATE_SCAN) && (grant_next >= pass_count) && !request && !inflight && !capture_valid
                      && !shape_valid;
 
   always_ff @(posedge clk) begin
@@ -351,6 +365,8 @@ module epd_mapper_walk_scan #(
           list_count <= 4'd0;
           pass_base <= 4'd0;
           deferred <= 1'b0;
+          from_list <= 1'b0;
+          defer_count <= 5'd0;
           grant_next <= 6'd0;
           if (carrier_present == 4'd0) begin
             state <= STATE_CLOSE;
@@ -368,13 +384,17 @@ module epd_mapper_walk_scan #(
           if (pass_done) begin
             grant_next <= 6'd0;
             deferred <= 1'b0;
+            defer_count <= 5'd0;
+            replay_count <= defer_count;
             if (deferred && (list_count != pass_base)) begin
               pass_base <= list_count;
+              from_list <= 1'b1;
             end else if (pending_pairs != 24'd0) begin
               pair <= pair_first;
               pending_pairs[pair_first] <= 1'b0;
               list_count <= 4'd0;
               pass_base <= 4'd0;
+              from_list <= 1'b0;
             end else begin
               state <= STATE_CARRIER;
             end
@@ -393,7 +413,7 @@ module epd_mapper_walk_scan #(
       endcase
 
       // requests
-      request <= (state == STATE_SCAN) && !pass_done && (grant_after < grant_count) && !replay && !owner_full;
+      request <= (state == STATE_SCAN) && !pass_done && (grant_after < pass_count) && !replay && !owner_full;
       inflight <= granted && !replay;
       capture_valid <= inflight && !replay;
       shape_valid <= capture_valid && !replay;
@@ -412,8 +432,19 @@ module epd_mapper_walk_scan #(
         list_count <= list_count + {3'd0, allocate107} + {3'd0, allocate109};
         if (defer107 || defer109) begin
           deferred <= 1'b1;
+          defer_count <= defer_count + 5'd1;
         end
       end
+    end
+  end
+
+  // REPLAY LIST
+  // A deferred grant is written over the list in place. The write index never passes the position of the grant
+  // being written, so no entry is overwritten before it has been read, also after a replay of the pipeline. A pair
+  // holds 16 EREGs and no two grants share one, so at most 16 grants are deferred in a pass.
+  always_ff @(posedge clk) begin
+    if (shape_valid && shape_touch && !replay && (defer107 || defer109)) begin
+      replay_grant[defer_count[3:0]] <= shape_grant;
     end
   end
 
@@ -421,10 +452,12 @@ module epd_mapper_walk_scan #(
   always_ff @(posedge clk) begin
     subcarrier <= 11'(({4'd0, base_prb} + {6'd0, pair}) * 11'd12);
     if (granted) begin
-      inflight_grant <= grant_next[4:0];
+      inflight_grant <= read_grant;
+      inflight_position <= grant_next[4:0];
     end
     if (inflight) begin
       capture_grant <= inflight_grant;
+      capture_position <= inflight_position;
       capture_bitmap <= record_data[REC_BITMAP +: 24];
       capture_ecce <= record_data[REC_ECCE +: 5];
       capture_level <= record_data[REC_LEVEL +: 3];
@@ -434,6 +467,7 @@ module epd_mapper_walk_scan #(
     end
     if (capture_valid) begin
       shape_grant <= capture_grant;
+      shape_position <= capture_position;
       shape_start <= capture_start;
       shape_touch <= next_touch;
       shape_distributed <= next_distributed;

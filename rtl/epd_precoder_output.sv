@@ -92,10 +92,10 @@ module epd_precoder_output (
   );
 
   // The synchronized reset gates the valid at once; the head register itself clears an edge later.
-  // The head register has no reset, so the mask is held at zero while no beat is held.
+  // The head register has no reset, so the mask is held at zero while the port's valid is low.
   assign re_valid = head_beat && !rst;
   assign done = head_end;
-  assign re_mask = head[1059:1058] & {2{head_beat}};
+  assign re_mask = head[1059:1058] & {2{re_valid}};
   assign re_addr1 = head[1057:1041];
   assign re_addr0 = head[1040:1024];
   assign re_data = head[1023:0];

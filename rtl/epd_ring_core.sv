@@ -64,12 +64,10 @@ module epd_ring_core (
     end
   end
 
-  // The bank in force keeps its value through either reset alone; both resets together set bank 0, so that
-  // the bank in force is known from power-up.
+  // The bank in force has no reset, since neither reset may change it. After power-up it is either bank until
+  // the first commit, which the configuration needs anyway.
   always_ff @(posedge clk) begin
-    if (rst && ring_in_reset) begin
-      cfg_in_force <= 1'b0;
-    end else if (commit_take) begin
+    if (commit_take) begin
       cfg_in_force <= target;
     end
   end
