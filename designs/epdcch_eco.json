@@ -77,7 +77,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,throughput",
       "+test=levels",
       "+test=hash",
       "+test=codedbits",
@@ -85,8 +85,8 @@
       "+test=centre",
       "+test=beams,sharing",
       "+test=stalls",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core,reset_held",
+      "+test=reset_ring,reset_both",
       "+test=ring",
       "+test=stalls +seed=2"
     ]

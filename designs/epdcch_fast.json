@@ -77,7 +77,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=1.0",
+      "+test=workload,throughput +period_ns=1.0",
       "+test=levels +period_ns=1.0",
       "+test=hash +period_ns=1.0",
       "+test=codedbits +period_ns=1.0",
@@ -85,8 +85,8 @@
       "+test=centre +period_ns=1.0",
       "+test=beams,sharing +period_ns=1.0",
       "+test=stalls +period_ns=1.0",
-      "+test=reset_core +period_ns=1.0",
-      "+test=reset_ring +period_ns=1.0",
+      "+test=reset_core,reset_held +period_ns=1.0",
+      "+test=reset_ring,reset_both +period_ns=1.0",
       "+test=ring +period_ns=1.0",
       "+test=stalls +seed=2 +period_ns=1.0"
     ]

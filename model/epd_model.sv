@@ -23,7 +23,8 @@ package epd_model_pkg;
   // Beyond the published calls, the class offers:
   //   note_mapping(frame, subframe, 0) ends the beam window of a closed subframe early (active = 1 is a no-op)
   //   bw_settled() tells that the last beam commit is done (bw_ready seen high again after bw_last)
-  //   sync_bank_in_force(b) takes STATUS bit 3 as read after a core reset, undoing a commit the reset dropped
+  //   sync_bank_in_force(b) judges STATUS bit 3 as read after power-up or a core reset (see the function)
+  //   commit_settled() tells that STATUS has shown the last commit in force
   //   mapped_response(frame, subframe) gives the expected MAPPED response
   //   oldest_open(), sf_t[], may_open(t), is_carrier_reg(addr) for stimulus and ring checks
   //   ctx_usable(), gold_bits(), position_of(), position_kl(), precode() for test writing
@@ -88,8 +89,10 @@ package epd_model_pkg;
     // CONFIGURATION BANKS
     bit [31:0]  bank [2][4][6];
     bit         in_force;
+    bit         in_force_known;           // learnt from STATUS or fixed by the first commit
     bit [767:0] commit_q [$];             // shadow images taken at the COMMIT write
-    bit         undo_valid;
+    bit         undo_valid;               // the last commit is not yet known to be in force
+    bit         undo_reset;               // and a core reset came after its COMMIT write
     bit         undo_in_force;
     bit [767:0] undo_image;
 
@@ -160,7 +163,9 @@ package epd_model_pkg;
       ctx_b = '0;
       ctx_go = '0;
       in_force = 1'b0;
+      in_force_known = 1'b0;
       undo_valid = 1'b0;
+      undo_reset = 1'b0;
 
       for (int set = 0; set < 2; set++)
         for (int ue = 0; ue < 256; ue++) begin
@@ -194,8 +199,10 @@ package epd_model_pkg;
       bw_stage = '0;
       unsettled_beam = -1;
 
-      // A waiting commit completes here because no subframe is left in flight. sync_bank_in_force() can undo it.
+      // A waiting commit completes here because no subframe is left in flight. sync_bank_in_force() can undo it,
+      // or an earlier commit that STATUS has not yet shown in force.
       apply_commits();
+      undo_reset = undo_valid;
     endfunction
 
     function void reset_ring();
@@ -250,15 +257,33 @@ package epd_model_pkg;
       return commit_q.size() != 0;
     endfunction
 
-    function void sync_bank_in_force(bit in_force_read);
-      if (in_force_read == in_force)
-        return;
-      if (undo_valid) begin
-        load_bank(in_force, undo_image);
-        in_force = undo_in_force;
-        undo_valid = 1'b0;
+    // STATUS bit 3 once nothing is pending. Before the first commit the bank is learnt, because power-up leaves
+    // either. Later it must be the bank in force, or the bank before a commit that a core reset may have dropped
+    // (its COMMIT write came before the reset and STATUS has not shown it in force), and that commit is then undone.
+    // Any other bank gives 0 and is taken all the same, so that one fault is reported once.
+    function bit sync_bank_in_force(bit in_force_read);
+      bit agreed;
+      agreed = 1'b1;
+      if (!in_force_known) begin
+        in_force = in_force_read;
+      end else if (in_force_read != in_force) begin
+        if (undo_valid && undo_reset) begin
+          load_bank(in_force, undo_image);
+          in_force = undo_in_force;
+        end else begin
+          agreed = 1'b0;
+          in_force = in_force_read;
+        end
       end
-      in_force = in_force_read;
+      in_force_known = 1'b1;
+      undo_valid = 1'b0;
+      undo_reset = 1'b0;
+      return agreed;
+    endfunction
+
+    function void commit_settled();
+      undo_valid = 1'b0;
+      undo_reset = 1'b0;
     endfunction
 
     function bit is_carrier_reg(bit [11:0] addr);
@@ -310,8 +335,10 @@ package epd_model_pkg;
         undo_image = bank_image(!in_force);
         undo_in_force = in_force;
         undo_valid = 1'b1;
+        undo_reset = 1'b0;
         load_bank(!in_force, commit_q.pop_front());
         in_force = !in_force;
+        in_force_known = 1'b1;
       end
     endfunction
 
@@ -419,6 +446,7 @@ package epd_model_pkg;
       newest_t = t;
       any_subframe = 1'b0;
       undo_valid = 1'b0;
+      undo_reset = 1'b0;
 
       for (int c = 0; c < 4; c++) begin
         for (int w = 0; w < 6; w++)

@@ -91,6 +91,8 @@ module epd_tb_core (
   int enc_order = 0;                     // 0 grant order, 1 reverse, 2 random
   bit enc_early = 1'b0;                  // offer bits of a subframe that must wait for MAPPED
   bit bw_hold_last = 1'b0;
+  bit gnt_hold = 1'b0;                   // gnt_ready held low
+  bit re_hold = 1'b0;                    // re_ready held low
 
   // DCI DRIVER
   dci_item_t dci_q [$];
@@ -192,6 +194,8 @@ module epd_tb_core (
     enc_order = 0;
     enc_early = 1'b0;
     bw_hold_last = 1'b0;
+    gnt_hold = 1'b0;
+    re_hold = 1'b0;
     dci_q.delete();
     dci_cur = '{default: 0};
     dci_taken = 1'b0;
@@ -264,10 +268,11 @@ module epd_tb_core (
       checks_on = 1'b1;
     was_in_reset = in_reset;
 
-    gnt_ready = ($urandom_range(0, 99) >= gnt_stall_pct);
-    re_ready = ($urandom_range(0, 99) >= re_stall_pct);
+    gnt_ready = ($urandom_range(0, 99) >= gnt_stall_pct) && !gnt_hold;
+    re_ready = ($urandom_range(0, 99) >= re_stall_pct) && !re_hold;
 
     if (checks_on) begin
+      idle_fields();
       if (in_reset) begin
         reset_checks();
       end else begin
@@ -351,6 +356,16 @@ module epd_tb_core (
                                          seen_dci_ready, seen_cb_ready, seen_bw_ready));
       release_edge = -1;
     end
+  endfunction
+
+  // FIELDS DEFINED WITHOUT VALID
+  function automatic void idle_fields();
+    string where;
+    where = in_reset ? $sformatf(" at edge %0d of the core reset", edge_count - reset_edge + 1) : "";
+    if (!gnt_valid && gnt_kind != 2'd0)
+      fail("gnt_kind_idle", $sformatf("gnt_kind %0d while gnt_valid is low%s", gnt_kind, where));
+    if (!re_valid && re_mask != 2'd0)
+      fail("re_mask_idle", $sformatf("re_mask %0d while re_valid is low%s", re_mask, where));
   endfunction
 
   // GRANT MONITOR

@@ -321,12 +321,16 @@ module epd_tb_ring (
       fail("ring_status", "STATUS bit 2 set while the core runs");
     if (bank_sync_allowed) begin
       if (data[1:0] == 2'b00 && !model.commit_pending() && !core_firmly_in_reset) begin
-        model.sync_bank_in_force(data[3]);
+        if (!model.sync_bank_in_force(data[3]))
+          fail("ring_status_bank", $sformatf("STATUS bank in force %0d after the core reset, expected %0d with no commit that the reset could drop",
+                                             data[3], expected[3]));
         bank_sync_allowed = 1'b0;
       end
     end else if (data[1:0] == 2'b00 && !model.commit_pending()) begin
       if (data[3] != expected[3])
         fail("ring_status", $sformatf("STATUS bank in force %0d, expected %0d", data[3], expected[3]));
+      else
+        model.commit_settled();
     end
   endfunction
 

@@ -259,6 +259,9 @@ module epdcch_tb;
       "reset_core": return 10;
       "reset_ring": return 11;
       "ring":       return 12;
+      "reset_both": return 13;
+      "reset_held": return 14;
+      "throughput": return 15;
       default:      return -1;
     endcase
   endfunction
@@ -332,6 +335,9 @@ module epdcch_tb;
   initial begin wait (part == 10); test_reset_core(); parts_done++; end
   initial begin wait (part == 11); test_reset_ring(); parts_done++; end
   initial begin wait (part == 12); test_ring();       parts_done++; end
+  initial begin wait (part == 13); test_reset_both(); parts_done++; end
+  initial begin wait (part == 14); test_reset_held(); parts_done++; end
+  initial begin wait (part == 15); test_throughput(); parts_done++; end
 
   // BETWEEN PARTS
   // Both reset pins fall as in core_reset and ring_reset and stay low. The next part starts one picosecond
@@ -433,9 +439,17 @@ module epdcch_tb;
   // RESETS
   // Reset pins change a quarter period after a rising edge, so the synchronizers see them at a known edge.
   task automatic core_reset(int cycles);
-    int id;
     @(posedge clk);
     #(period_ns * 0.25 * 1ns);
+    core_pin_low();
+    repeat (cycles)
+      @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    core_pin_high();
+  endtask
+
+  task automatic core_pin_low();
+    int id;
     rst_n = 1'b0;
     core_reset_id++;
     id = core_reset_id;
@@ -449,9 +463,11 @@ module epdcch_tb;
           core_firmly_in_reset = 1'b1;
       end
     join_none
-    repeat (cycles)
-      @(posedge clk);
-    #(period_ns * 0.25 * 1ns);
+  endtask
+
+  task automatic core_pin_high();
+    int id;
+    id = core_reset_id;
     rst_n = 1'b1;
     core_firmly_in_reset = 1'b0;
     fork
@@ -489,6 +505,75 @@ module epdcch_tb;
       @(posedge ring_clk);
     #(5ns);
     ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets at once. The ring pin changes within a ring half period after a rising ring edge and the core pin
+  // a quarter period after a core edge, so that both synchronizer models hold. Patterns: 0 both pins together,
+  // 1 the core first, 2 the ring first, 3 and 4 a core reset that falls 1 or 24 cycles after the ring pin rises,
+  // while the ring reset is still on its way into the core.
+  task automatic both_resets(int pattern);
+    case (pattern)
+      0: begin
+        @(posedge ring_clk);
+        @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        ring_rst_n = 1'b0;
+        core_pin_low();
+        repeat (100)
+          @(posedge clk);
+        @(posedge ring_clk);
+        @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        ring_rst_n = 1'b1;
+        core_pin_high();
+      end
+      1: begin
+        @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_low();
+        repeat (40)
+          @(posedge clk);
+        @(posedge ring_clk);
+        #(5ns);
+        ring_rst_n = 1'b0;
+        repeat (100)
+          @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_high();
+        repeat (4)
+          @(posedge ring_clk);
+        #(5ns);
+        ring_rst_n = 1'b1;
+      end
+      2: begin
+        @(posedge ring_clk);
+        #(5ns);
+        ring_rst_n = 1'b0;
+        repeat (2)
+          @(posedge ring_clk);
+        @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_low();
+        @(posedge ring_clk);
+        #(5ns);
+        ring_rst_n = 1'b1;
+        repeat (200)
+          @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_high();
+      end
+      default: begin
+        ring_reset(5);
+        repeat ((pattern == 3) ? 1 : 24)
+          @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_low();
+        repeat ((pattern == 3) ? 10 : 500)
+          @(posedge clk);
+        #(period_ns * 0.25 * 1ns);
+        core_pin_high();
+      end
+    endcase
   endtask
 
   // BRING-UP
@@ -865,6 +950,132 @@ module epdcch_tb;
       fail("map_cycles", $sformatf("localized workload mapped in %0d cycles, limit 7000", cycles_local));
     if (cycles_dist > 7000 || cycles_dist < 0)
       fail("map_cycles_distributed", $sformatf("distributed workload mapped in %0d cycles, limit 7000", cycles_dist));
+  endtask
+
+  // THROUGHPUT
+  // Region pairs of subframe t, over all carriers, whose 16 EREGs are all granted.
+  function automatic int full_pairs(int t);
+    bit [15:0] used [int];
+    int        full;
+    foreach (u_core.grant_log[i]) begin
+      gnt_t     g;
+      context_t x;
+      int       pairs;
+      g = u_core.grant_log[i];
+      if (10 * int'(g.frame) + int'(g.subframe) != t)
+        continue;
+      x = ctx_table[g.set][g.ue];
+      pairs = $countones(x.bitmap);
+      for (int n = int'(g.ecce); n < int'(g.ecce) + (1 << g.level); n++)
+        for (int j = 0; j < 4; j++) begin
+          int key;
+          key = 32 * int'(g.carrier) + region_pair(x.bitmap, ecce_pair(n, pairs, x.distributed, j));
+          if (!used.exists(key))
+            used[key] = '0;
+          used[key][ecce_group(n, pairs, x.distributed) + 4 * j] = 1'b1;
+        end
+    end
+    full = 0;
+    foreach (used[key])
+      if (used[key] == 16'hffff)
+        full++;
+    return full;
+  endfunction
+
+  // The same 32 grants on every carrier: distributed UE g of both sets, then the localized UEs from UE 10, each
+  // with a beam of its own.
+  task automatic throughput_subframe(int t, int localized_levels [$]);
+    for (int c = 0; c < 4; c++) begin
+      for (int group = 0; group < 3; group++)
+        for (int set = 0; set < 2; set++)
+          u_core.request(c, t, group, set, 3, 0, (c == 0 && group == 0 && set == 0) ? 40 : 0);
+      foreach (localized_levels[i])
+        u_core.request(c, t, 10 + i, 0, localized_levels[i], 64 * c + i);
+    end
+    u_core.wait_responses();
+    u_core.wait_bits(t);
+    u_core.close(t);
+    u_core.wait_mapped();
+  endtask
+
+  // Every pair of all four carriers full with five beams or more. The region is three groups of eight pairs, each
+  // with a distributed level-8 grant of both sets and a localized level-2 grant on ECCEs 4i+2 and 4i+3 of each pair
+  // i, where pairs 0 and 1 of the first group take two level-1 grants instead. There is one candidate at every
+  // level, so the RNTIs place each grant.
+  task automatic test_throughput();
+    int bases [4];
+    int levels [$];
+    int t;
+    int t_zero;
+    int over_four;
+    int cycles;
+
+    bases = '{0, 76, 22, 50};
+    foreach (cfg[c]) begin
+      cfg[c] = plain_cfg(c);
+      cfg[c].cell_id = $urandom_range(0, 503);
+      cfg[c].base_prb = bases[c];
+      for (int p = 0; p < 2; p++)
+        for (int l = 0; l < 5; l++)
+          cfg[c].cand[p][l] = 1;
+    end
+    bring_up();
+    configure();
+    t = 32;
+    t_zero = 42;
+
+    // distributed UE g of each set on group g: ECCE 0 (EREGs 0, 4, 8, 12) for set 0, ECCE 8 for set 1
+    for (int group = 0; group < 3; group++)
+      for (int set = 0; set < 2; set++) begin
+        context_t x;
+        x = random_context(8, 2'd1);
+        x.bitmap = range_bitmap(8 * group, 8);
+        x.rnti = rnti_with(set, sub_of(t), 4, set);
+        set_context(set, group, x);
+      end
+
+    // localized UEs of set 0 from UE 10, pair by pair: Y mod 16 = 2i+1 puts level 2 on ECCE 4i+2 of pair i
+    for (int group = 0; group < 3; group++)
+      for (int pair = 0; pair < 8; pair++)
+        for (int k = 0; k < ((group == 0 && pair < 2) ? 2 : 1); k++) begin
+          context_t x;
+          x = random_context(8, 2'd0);
+          x.bitmap = range_bitmap(8 * group, 8);
+          if (group == 0 && pair < 2) begin
+            x.rnti = rnti_with(0, sub_of(t), 32, 4 * pair + 2 + k);
+            levels.push_back(0);
+          end else begin
+            x.rnti = rnti_with(0, sub_of(t), 16, 2 * pair + 1);
+            levels.push_back(1);
+          end
+          set_context(0, 10 + levels.size() - 1, x);
+        end
+    u_ring.quiet();
+
+    throughput_subframe(t, levels);
+    if (u_core.n_grants != 128)
+      fail("throughput_cover", $sformatf("%0d grants, not 32 on every carrier", u_core.n_grants));
+    if (full_pairs(t) != 96)
+      fail("throughput_cover", $sformatf("%0d of the 96 pairs are full", full_pairs(t)));
+    void'(max_beams_per_pair(t, over_four));
+    if (over_four != 96)
+      fail("throughput_cover", $sformatf("%0d of the 96 pairs carry five beams or more", over_four));
+    cycles = u_core.map_cycles(t);
+    $display("FIGURE map_cycles_mixed %0d", cycles);
+    if (cycles > 7000 || cycles < 0)
+      fail("map_cycles_mixed", $sformatf("five beams in every pair mapped in %0d cycles, limit 7000", cycles));
+
+    // the same load from start symbol 0, in a subframe with the same number so that the RNTIs hold
+    foreach (cfg[c])
+      cfg[c].start_symbol = 0;
+    configure();
+    for (int s = t + 1; s < t_zero; s++)
+      u_core.close(s);
+    u_core.wait_mapped();
+    throughput_subframe(t_zero, levels);
+    if (full_pairs(t_zero) != 96)
+      fail("throughput_cover", $sformatf("%0d of the 96 pairs are full from start symbol 0", full_pairs(t_zero)));
+    $display("note: from start symbol 0 the same load mapped in %0d cycles", u_core.map_cycles(t_zero));
   endtask
 
   // LEVELS
@@ -2317,6 +2528,132 @@ module epdcch_tb;
       fail("reset_ring_cover", "the ring resets did not all take effect");
     if (u_ring.n_dropped_in_reset == 0)
       fail("reset_ring_cover", "no frame was offered during the ring reset");
+  endtask
+
+  // BOTH RESETS
+  // Each pattern of both_resets in mid-traffic, with bank 1 in force and another configuration on bank 0. The
+  // STATUS read after the reset must show bank 1, and the next subframe must map on its configuration.
+  task automatic test_reset_both();
+    carrier_cfg_t on_bank0 [4];
+    carrier_cfg_t on_bank1 [4];
+    ring_op       commit;
+    string        names [5];
+    int           t;
+
+    foreach (cfg[c]) begin
+      on_bank0[c] = random_cfg(c);
+      on_bank1[c] = random_cfg(c);
+    end
+    bring_up();
+
+    // The commits that put the second configuration on bank 1 and the first on bank 0 depend on the bank that
+    // the part starts with. A fixed ring edge, a new draw of the seed and the ring counts from zero follow, so that
+    // a part joined behind another goes on exactly as the test alone.
+    cfg = on_bank0;
+    show_config();
+    do begin
+      write_config_and_commit(commit);
+      u_ring.quiet();
+    end while (model.in_force != 1'b0);
+    cfg = on_bank1;
+    show_config();
+    write_config_and_commit(commit);
+    u_ring.quiet();
+    if (u_ring.edge_count >= 450)
+      fail("bench", $sformatf("the commits of bank 0 and bank 1 took until ring edge %0d", u_ring.edge_count));
+    while (u_ring.edge_count < 450)
+      @(negedge ring_clk);
+    @(negedge clk);
+    void'($urandom(seed));
+    u_ring.n_frames = 0;
+    u_ring.n_dut_writes = 0;
+    u_ring.n_dut_reads = 0;
+    make_pool(4, 0, 200, 0);
+
+    names = '{"both pins together", "the core pin first", "the ring pin first",
+              "the core pin 1 cycle after the ring pin rises", "the core pin 24 cycles after the ring pin rises"};
+    t = 40;
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      // a subframe a quarter mapped and the next one open. No DCI is left on offer, because a subframe opened
+      // before STATUS is read would take the bank that the model assumes.
+      for (int i = 0; i < 20; i++)
+        random_request(t, (i == 0) ? 30 : 0);
+      for (int i = 0; i < 10; i++)
+        random_request(next_t(t, 1));
+      u_core.wait_responses();
+      u_core.close(t);
+      for (int i = 0; i < 20000 && !u_core.mapping_reached(1, 4); i++)
+        @(negedge clk);
+      if (!u_core.mapping_reached(1, 4))
+        fail("reset_both_cover", $sformatf("subframe %0d never reached a quarter of its mapping", t));
+
+      $display("note: both resets, %s", names[pattern]);
+      both_resets(pattern);
+      u_core.wait_responses();
+      u_core.wait_cycles(700);
+      u_ring.quiet();
+      foreach (pool[i])
+        u_ring.write_context(pool[i].set, pool[i].ue, ctx_table[pool[i].set][pool[i].ue]);
+      u_ring.quiet();
+      t = next_t(t, 1);
+      for (int i = 0; i < 16; i++)
+        random_request(t);
+      u_core.close(t);
+      u_core.wait_mapped();
+      t = next_t(t, 1);
+
+      // After a failure bank 1 is committed again, so that the next pattern starts as this one did.
+      if (model.in_force != 1'b1)
+        configure();
+    end
+    if (u_core.reset_count < 5 || u_ring.reset_count < 5)
+      fail("reset_both_cover", "the resets did not all take effect");
+  endtask
+
+  // HELD OUTPUTS AT A CORE RESET
+  // An RE and a block response stand on their links with the ready held low when the core reset falls.
+  task automatic test_reset_held();
+    int t;
+    bit shown;
+
+    foreach (cfg[c])
+      cfg[c] = random_cfg(c);
+    bring_up();
+    configure();
+    make_pool(4, 0, 200, 0);
+
+    t = 70;
+    for (int i = 0; i < 24; i++)
+      random_request(t, (i == 0) ? 30 : 0);
+    u_core.wait_responses();
+    u_core.wait_bits(t);
+    u_core.close(t);
+    for (int i = 0; i < 20000 && !u_core.mapping_reached(1, 4); i++)
+      @(negedge clk);
+
+    // both readies low, and a request for subframe 12 for a block response
+    u_core.re_hold = 1'b1;
+    u_core.gnt_hold = 1'b1;
+    u_core.stray(1'b0, 1, frame_of(t), 12, pool[0].ue, pool[0].set, 0);
+    shown = 1'b0;
+    for (int i = 0; i < 200 && !shown; i++) begin
+      @(negedge clk);
+      shown = gnt_valid && gnt_kind == KIND_BLOCK && re_valid && re_mask != 2'd0;
+    end
+    if (!shown)
+      fail("reset_held_cover", "no RE and block response stood on their links with the readies low");
+    core_reset(20);
+    u_core.re_hold = 1'b0;
+    u_core.gnt_hold = 1'b0;
+
+    u_core.wait_cycles(700);
+    u_ring.quiet();
+    foreach (pool[i])
+      u_ring.write_context(pool[i].set, pool[i].ue, ctx_table[pool[i].set][pool[i].ue]);
+    u_ring.quiet();
+    traffic(next_t(t, 1), 2, 20);
+    if (u_core.reset_count < 2)
+      fail("reset_held_cover", "the core reset did not take effect");
   endtask
 
   // RING

@@ -287,10 +287,41 @@ module model_selftest;
     check(m.ring_read(12'h001) == 32'h1, "commit waits for bank 1");
     m.reset_core();
     check(m.ring_read(12'h001) == 32'h8, "reset completes the waiting commit");
-    m.sync_bank_in_force(0);
+    check(m.sync_bank_in_force(0), "bank before a commit cut short by the reset is accepted");
     check(m.ring_read(12'h001) == 32'h0, "bank 0 in force as read");
     write_ctx(0, 5, 16'h1234, 101, 0, 24'h00000f, 1);
     check_grant(m.request(0, 1, 3, 5, 0, 2, 7), 0, 0, 4, 204, "dropped commit leaves start symbol 3");
+
+    // BANK IN FORCE AFTER A CORE RESET
+    m.reset_core();
+    check(!m.sync_bank_in_force(1), "bank changed by a reset with no commit taken is refused");
+    check(m.ring_read(12'h001) == 32'h8, "refused bank is taken as read");
+    m.ring_write(12'h010, cell_word(7, 0, 2, 10));
+    m.ring_write(12'h002, 32'h0);
+    m.commit_settled();
+    m.reset_core();
+    check(!m.sync_bank_in_force(1), "commit shown in force by STATUS is not undone");
+    m.reset_core();
+    m.ring_write(12'h002, 32'h0);
+    check(m.ring_read(12'h001) == 32'h0, "commit after the reset fills bank 0");
+    check(!m.sync_bank_in_force(1), "commit written after the reset is not undone");
+    m.ring_write(12'h002, 32'h0);
+    m.reset_core();
+    check(m.sync_bank_in_force(1) && m.ring_read(12'h001) == 32'h8, "commit taken before the reset may be dropped");
+    m.ring_write(12'h002, 32'h0);
+    m.reset_core();
+    check(m.sync_bank_in_force(0), "commit taken before the reset may complete");
+    m.reset_core();
+    check(!m.sync_bank_in_force(1), "commit seen completed is not undone at the next reset");
+
+    // BANK IN FORCE AFTER POWER-UP
+    m = new();
+    check(m.sync_bank_in_force(1) && m.ring_read(12'h001) == 32'h8, "bank 1 learnt before the first commit");
+    m.ring_write(12'h002, 32'h0);
+    check(m.ring_read(12'h001) == 32'h0, "first commit fills bank 0");
+    m = new();
+    m.ring_write(12'h002, 32'h0);
+    check(!m.sync_bank_in_force(0), "bank is not learnt once a commit has been taken");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
