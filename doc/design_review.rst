@@ -128,8 +128,11 @@ testbench run (``+test=NAME``) or flow run that covers it. The runs are describe
      - The walker sends a pair owner by owner, so a pass costs only the REs of its own beams and a pair with more
        beams than slots is not walked twice. Each owner's REs form one stream that the walk takes two a cycle,
        across symbols and from one owner into the next, so a pair of sixteen single-EREG distributed owners costs
-       its REs and no more. All four regions full of distributed grants map in 6,192 cycles.
-     - ``beams``: pairs with 5 and 6 beams; ``workload``: the distributed region measured for cycles
+       its REs and no more. A later pass reads only the grant records that the pass before it deferred, so the
+       record reads stay behind the walk. All four regions full of distributed grants map in 6,192 cycles, and with
+       both set types in every pair in 6,370 cycles at two slots.
+     - ``beams``: pairs with 5 and 6 beams; ``workload``: the distributed region measured for cycles;
+       ``throughput``: five or six beams in every pair measured for cycles
    * - R5
      - A beam update takes eight 64-bit writes. Each write changed two antennas at once, so REs after the first
        write used a mixture of old and new weights, and one PRB pair could carry two precodings.

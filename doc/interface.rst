@@ -219,7 +219,8 @@ bank in force when it opens and keeps it until it has been mapped, so a commit n
 A commit always fills the bank that is not in force. It waits until no subframe in flight uses that bank, copies the
 shadow, and then makes it the bank in force. ``STATUS.commit_pending`` is set from the write of ``COMMIT`` until the
 new bank is in force. While it is set, writes of ``COMMIT``, ``CTX_GO`` and the carrier registers are refused with
-busy. The banks are undefined after power-up, so the configuration is committed once before the first subframe.
+busy. The banks and the bank in force are undefined after power-up, so the configuration is committed once before
+the first subframe.
 
 Per carrier, the configuration holds:
 
@@ -282,8 +283,8 @@ grant's handle.
   SUBFRAME.
 * A **close** for the oldest open subframe closes it. A close for the next subframe while none is open opens and
   closes it at once, with no grants. Any other close is blocked with reason CLOSE_ORDER.
-* A close takes effect only once the previous closed subframe has been reported mapped. A close that comes earlier
-  is taken and held, and ``dci_ready`` stays low until it takes effect, so nothing after it is taken either. The
+* A close takes effect only once the previous closed subframe has been reported mapped. An allowed close that comes
+  earlier is taken and held, and ``dci_ready`` stays low until it takes effect, so nothing after it is taken either. The
   close is answered in order as usual: a blocked close at once, an allowed one by its MAPPED response.
 * When the mapped subframe's last RE has been accepted on ``re_*``, a response of kind MAPPED names it. Once that
   response has been transferred, the subframe has been reported mapped and its slot is free again.
@@ -514,7 +515,8 @@ all eight staged words to beam ``bw_beam`` at once; ``bw_ready`` stays low until
 therefore eight transfers in any order, the last with ``bw_last``.
 
 Each PRB pair is precoded with one version of each of its beams. A subframe closed after a commit is done uses the
-new weights throughout. A subframe being mapped during the commit may use the old or the new version, pair by pair.
+new weights throughout. A subframe closed before the commit is done may use the old or the new version, pair by
+pair. A commit can wait for the mapping's beam loads, so ``bw_ready`` can stay low while ``re_ready`` is low.
 
 Configuration ring
 ------------------
@@ -615,7 +617,8 @@ write that the core had taken is either completed or dropped, and its pending bi
 ``dci_ready``, ``cb_ready`` and ``bw_ready`` rise within 600 cycles.
 
 A **ring reset** drops the frames on the ring and returns the ring registers to 0. The core keeps running on the
-banks already applied, and a commit or context write that the core had already taken still completes.
+banks already applied, and a commit or context write that the core had already taken still completes. A commit
+still waiting for its bank is dropped.
 
 Where requests meet
 -------------------

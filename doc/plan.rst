@@ -203,9 +203,10 @@ Clocks, resets and crossings
 synchronous reset behind a two-flop synchronizer of its own. Every ready is the AND of its flop and the
 synchronized reset.
 
-The ring crosses into ``clk`` by a request and acknowledge through two-flop synchronizers. The shadow registers and
-the context staging registers stay unchanged while a request is pending, because the ring refuses writes to them
-with busy, so the core takes them as qualified data. The core's reset state crosses into the ring domain through a
+The ring crosses into ``clk`` by a request and acknowledge through two-flop synchronizers. The ring refuses writes to
+the shadow registers with busy while a pending bit is set, and a context write sends the copy of ``CTX_A`` and
+``CTX_B`` taken at the write of ``CTX_GO``, which stays unchanged while it is pending. The core therefore takes both
+as qualified data. The core's reset state crosses into the ring domain through a
 synchronizer. Every crossing and asynchronous reset is bounded by ``set_max_delay`` of one ``clk`` period in the
 constraints.
 
@@ -237,8 +238,10 @@ Size
 The size parameter is ``NUM_BEAM_SLOTS``, the beams held in the precoder's register file, accepted from 2 to 8. It is
 set to 2, the setting nearest the first estimate of 50,000 cells. The counts at 2, 4 and 8 slots are in the run
 record "Run s1: streaming walk and the beam-slot count" (section Beam slots). The choice does not cost throughput,
-because a pair that needs more beams than slots is walked in passes over the owners' own REs, and the workload maps
-in 6,113 cycles at 2 slots against 6,048 at 4.
+because a pair that needs more beams than slots is walked in passes over the owners' own REs, and each later pass
+reads only the grant records that the pass before it deferred. The workload maps in 6,048 cycles at 2, 4 and 8
+slots, and the four regions with both set types in every pair (five or six beams a pair) in 6,370 cycles at 2 slots
+and 6,366 at 4 and 8 (record "Run r13: release 1.3", section Mapping time).
 
 We measured each unit at the first synthesis of the frozen RTL (commit 2a51a25). ``make unit-sizes`` synthesizes
 every unit alone with the block's script, libraries, dont-use list and constraints, at the block's parameters.
@@ -582,7 +585,9 @@ The walk takes 72 cycles for the 144 positions of a PRB pair, or 66 from start s
 regions are 96 PRB pairs, so 6,336 to 6,912 cycles. Record reads, beam loads and coded-bit fetches must hide behind
 the walk to stay within 7,000 cycles. The workload run of the testbench measures this figure from the close to the
 last RE accepted, on all 24 PRB pairs of every carrier at start symbol 1, with localized grants of distinct beams,
-up to four per PRB pair within the 32-grant cap.
+up to four per PRB pair within the 32-grant cap. The throughput run measures it with two distributed sets and a
+localized grant in every pair, five or six beams a pair, at start symbol 1 (6,370 cycles) and at start symbol 0
+(6,741 cycles).
 
 RTL freeze
 ----------
