@@ -155,7 +155,9 @@ puts "scan stitch: [llength $chains] chains of [lsort -integer -unique [lmap ite
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. It is split by location into clusters of at most
 # 24 pins, each behind a BUFx4 at its centre, and the buffers again into clusters of 12 behind
-# BUFx8s, until the port drives at most 12.
+# BUFx8s, until the port drives at most 12. The tree's nets are kept from repair, which may still
+# size the buffers: at 1 GHz setup repair removed most of them and split the nets with inverter
+# pairs, which the shift exception's structural check does not accept.
 proc split_by_place {items limit} {
     if {[llength $items] <= $limit} {
         return [list $items]
@@ -199,6 +201,7 @@ foreach iterm [enable_pins $enable_net] {
     lappend sinks [concat [centre [$iterm getInst]] [list $iterm]]
 }
 set level 0
+set enable_tree_nets {}
 set limit 24
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 while {[llength $sinks] > 12} {
@@ -211,6 +214,7 @@ while {[llength $sinks] > 12} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [new_net "scan_enable_${level}_$cluster_index"]
+        lappend enable_tree_nets $net
         [$buffer findITerm Y] connect $net
         foreach item $cluster {
             set iterm [lindex $item 2]
@@ -226,6 +230,9 @@ while {[llength $sinks] > 12} {
     set limit 12
     set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
     incr level
+}
+foreach net $enable_tree_nets {
+    $net setDoNotTouch 1
 }
 
 # Repair must keep the scan output gates, which no functional path needs.
