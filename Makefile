@@ -137,10 +137,12 @@ unit-sizes: $(BUILD)/synth.v
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database; its stamp covers that database's content.
-# The speed grade takes the released outline and pins, the compact level the released pin order.
+# The speed grade takes the released outline and pins, the compact level the released pin order, and
+# the frozen level its own released pins from the pin table.
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v $(FUNC_SDC) $(LEVEL_INPUTS) $(if $(filter epdcch_fast,$(FLOW_LEVEL)),build/epdcch/final.def)
 $(BUILD)/pdn.sum: $(BUILD)/floorplan.odb $(if $(filter epdcch_compact,$(FLOW_LEVEL)),build/epdcch/final.def flow/ordered_pins.tcl) \
-	$(if $(filter epdcch_fast,$(FLOW_LEVEL)),build/epdcch/final.def flow/released_pins.tcl)
+	$(if $(filter epdcch_fast,$(FLOW_LEVEL)),build/epdcch/final.def flow/released_pins.tcl) \
+	$(if $(filter epdcch,$(FLOW_LEVEL)),flow/levels/epdcch_pins.txt flow/released_pins.tcl)
 $(BUILD)/scan_swap.sum: $(BUILD)/pdn.odb
 $(BUILD)/global_place.sum: $(BUILD)/scan_swap.odb $(FUNC_SDC) flow/port_buffers.tcl
 $(BUILD)/scan_stitch.sum: $(BUILD)/global_place.odb

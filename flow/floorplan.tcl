@@ -44,6 +44,10 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]
 set core_height [expr {$grid * round($core_area / $core_width / $grid)}]
 set margin 2.16
+if {$released_core ne ""} {
+    lassign $released_core core_width core_height
+    puts [format "floorplan: the released core of %.2f x %.2f um" $core_width $core_height]
+}
 if {$released_outline ne ""} {
     set channel [open $released_outline]
     set released [read $channel]
@@ -180,7 +184,7 @@ set east_column [expr {$grid * ceil($re_outputs * $scan_flop_area / 0.4 / $core_
 set least_gap 21.6
 set row_width [expr {max([group_width $north_west] + [group_width $north_east], \
                           [group_width $south_west] + [group_width $south_east]) + $east_column + $least_gap}]
-if {$row_width > $core_width && $released_outline eq ""} {
+if {$row_width > $core_width && $released_outline eq "" && $released_core eq ""} {
     puts [format "floorplan: macro rows need %.2f um; the core widens from %.2f and keeps its area" $row_width $core_width]
     set core_width [expr {$grid * ceil($row_width / $grid)}]
     set core_height [expr {$grid * round($core_area / $core_width / $grid)}]

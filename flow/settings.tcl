@@ -21,6 +21,8 @@ if {[info exists env(FLOW_LEVEL)] && $env(FLOW_LEVEL) ne ""} {
 # released routed layout.
 set released_outline ""
 set released_pin_layout ""
+# A released level keeps the core of its released outline, in um, once its RTL changes after the freeze.
+set released_core ""
 source flow/levels/$flow_level.tcl
 
 # KIT VIEWS

@@ -8,8 +8,14 @@ set rc_dir $platform
 set layout_threads 8
 
 # FLOORPLAN
-set utilization 0.53                    ;# release 1.0's outline
-set ordered_pins ""                     ;# pins placed freely within their edge regions
+# The outline was sized at the RTL freeze for 53% starting utilization. It stays at release 1.0's,
+# 248.4 x 193.32 um, for every later RTL, so that the SoC's floorplan and the pins hold.
+set utilization 0.53
+set released_core {244.08 189.0}
+set ordered_pins ""
+# Every signal pin at its release 1.0 layer, shape and place, from a table that scripts/pin_table.py
+# wrote from that routed DEF: placed afresh, the pins follow the netlist and would move.
+set released_pin_layout flow/levels/epdcch_pins.txt
 
 # POWER GRID
 # M5 and M6 straps, and the M7, M8 and M9 mesh. At a mesh pitch of 21.6 um the VSS drop reached 4.1%

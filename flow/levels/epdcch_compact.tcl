@@ -11,8 +11,10 @@ set layout_threads 8
 
 # FLOORPLAN
 # The compact outline holds the frozen netlist's cells and macros at 65% and keeps every pin of the
-# released layout on its edge and in its order along that edge.
+# released layout on its edge and in its order along that edge. It stays at release 1.1's, 224.64 x
+# 174.96 um, for every later RTL.
 set utilization 0.65
+set released_core {220.32 170.64}
 set ordered_pins build/epdcch/final.def
 
 # POWER GRID
