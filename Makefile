@@ -52,7 +52,7 @@ COMPACT_CHECKS := check-scan-shift check-xcheck check-clock-tree check-vt-share 
 
 
 .PHONY: ci signoff-inputs synth unit-sizes kit-update check-kit-update check-kit-update-bad floorplan place cts route gds picture cell-account cell-account-bad views timing eco eco-banned-case signoff signoff-level signoff-run ci-flow check-flow check-floorplan \
-	check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
+	check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad check-floorplan-frozen-bad check-bad equiv clean-flow FORCE $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) \
 	check-macro-places check-macro-places-bad eco-equiv-bad check-scan-select check-scan-select-bad congestion-map
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -453,6 +453,20 @@ check-floorplan-fast-bad:
 	    || { echo "check-floorplan-fast-bad: the released-pin check did not name both pins"; exit 1; }; \
 	  echo "check-floorplan-fast-bad: the check failed, as it must"
 
+# The same case on the frozen level's placed design, whose released pins come from the pin table.
+check-floorplan-frozen-bad:
+	@$(MAKE) --no-print-directory LEVEL=epdcch build/epdcch/detail_place.odb
+	@mkdir -p build/cases
+	@echo "[check_floorplan] tests/cases/fast_floorplan on the frozen level"
+	@CASE_SOURCE=build/epdcch/detail_place.odb CASE_DB=build/cases/frozen_pin_moved.odb FLOW_LEVEL=epdcch \
+	  $(PNR_RUN) tests/cases/fast_floorplan/make_case.tcl > build/cases/frozen_pin_moved.log 2>&1 || { tail -n 20 build/cases/frozen_pin_moved.log; exit 1; }
+	@CHECK_DB=build/cases/frozen_pin_moved.odb FLOW_LEVEL=epdcch $(PNR_RUN) scripts/check_floorplan.tcl > build/cases/check_frozen_pin_moved.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_floorplan):' build/cases/check_frozen_pin_moved.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-frozen-bad: the check passed a bad floorplan"; exit 1; fi; \
+	  grep -q 'port re_data\[0\] at' build/cases/check_frozen_pin_moved.log && grep -q 'port dci_valid at' build/cases/check_frozen_pin_moved.log \
+	    || { echo "check-floorplan-frozen-bad: the released-pin check did not name both pins"; exit 1; }; \
+	  echo "check-floorplan-frozen-bad: the check failed, as it must"
+
 # EQUIVALENCE
 # The stitched netlist against the RTL: after the stitch by location, or at the compact level after
 # the stitch by clock-tree leaf.
@@ -673,7 +687,7 @@ check-kit-update-bad: $(KIT_UPDATE)/manifest.txt
 	$(call own_check_bad,$@,python3 eco/kit_compare.py $(KIT) build/cases/kit_update_bad)
 
 # Every own check on its bad input.
-check-bad: check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad $(addsuffix -bad,$(OWN_CHECKS)) check-scan-select-bad check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
+check-bad: check-floorplan-bad check-floorplan-compact-bad check-floorplan-fast-bad check-floorplan-frozen-bad $(addsuffix -bad,$(OWN_CHECKS)) check-scan-select-bad check-kit-update-bad check-macro-places-bad eco-banned-case eco-equiv-bad cell-account-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -325,34 +325,36 @@ estimates, and almost all of the excess of 27,700 cells lies in the precoder, th
 Placed cells
 ~~~~~~~~~~~~
 
-The routed layout of run r8 holds 101,323 placed cells, 30% more than the 77,724 of synthesis. This is the count that
-the VT share check takes, every standard cell of the routed DEF without taps and fillers. ``make cell-account`` puts
-every component of the DEF into exactly one kind by its name and master, and stops on a component that fits no kind.
-Areas are LEF outlines, so the SRAMs count 12,026.1 um2 here against the 11,738.5 um2 of their timing views.
+The routed layout of the frozen level holds 103,367 placed cells, 32% more than the 78,049 standard cells of
+synthesis (run r13, DEF ``e8017c61``). This is the count that the VT share check takes, every standard cell of the
+routed DEF without taps and fillers. ``make cell-account`` puts every component of the DEF into exactly one kind by
+its name and master, and stops on a component that fits no kind. Areas are LEF outlines, so the SRAMs count
+12,026.1 um2 here against the 11,738.5 um2 of their timing views.
 
 .. include:: cell_account.inc
 
-The growth of 23,599 cells is the 24,663 cells that the flow added less the 1,064 synthesis cells that it took out.
+The growth of 25,318 cells is the 26,484 cells that the flow added less the 1,166 synthesis cells that it took out.
 
-* Hold buffers make 17,306 of the added cells. The stage logs of run r8 give 8,313 at the clock tree stage, 6,074
-  after global routing and 2,919 in the hold stage at FF. 12,010 of them lead only to scan inputs, because a scan
-  chain joins neighbouring flops from QN to SI with almost no delay between them.
-* Repair adds 3,443 buffers for slew, load and setup, most of them in timing-driven global placement, and rebuilds
-  303 cones of logic into 398 new gates at detail placement. It resizes 8,793 synthesis cells and takes out 1,000
+* Hold buffers make 18,970 of the added cells. The stage logs give 8,701 at the clock tree stage, 7,483 after
+  global routing and 2,786 in the hold stage at FF. 13,139 of them lead only to scan inputs, because a scan chain
+  joins neighbouring flops from QN to SI with almost no delay between them.
+* Repair adds 3,375 buffers for slew, load and setup, most of them in timing-driven global placement, and rebuilds
+  cones of logic into 473 new gates at detail placement. It resizes 7,663 synthesis cells and takes out 1,102
   buffers, inverters and gates.
-* Every switching port has a buffer of its own (1,409). The scan stitch adds the ``scan_en`` tree (1,095 buffers)
-  and 184 buffers and gates at the scan ports, and takes out the 64 tie cells that held the scan outputs low.
-* The clock tree has 801 buffers. It adds no clock gates, and the 194 clock gates in the layout are those of
+* Every switching port has a buffer of its own (1,410). The scan stitch adds the ``scan_en`` tree (1,170 buffers)
+  and 180 buffers and gates at the scan ports, and takes out the 64 tie cells that held the scan outputs low.
+* The clock tree has 879 buffers. It adds no clock gates, and the 194 clock gates in the layout are those of
   synthesis.
 * Repair splits off 27 tie cells from ties that drove too many pins.
 
-The DEF holds 17,734 delay cells (HB1xp67 to HB4xp67). These are the hold buffers and 428 buffers of other kinds
+The DEF holds 19,266 delay cells (HB1xp67 to HB4xp67): 18,969 of the hold buffers and 297 buffers of other kinds
 that repair put in or sized as delay cells, which keep the kind of their name.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.3:1 at 53% starting utilization, sized from the first synthesis.
+The outline is a rectangle of about 1.3:1 at 53% starting utilization, sized from the first synthesis. A later RTL
+keeps it, and every signal pin keeps its release 1.0 layer, shape and place, so that the SoC's floorplan holds.
 
 * The macros stand in a north row and a south row, so the logic forms one band across the middle and the clock
   tree stays short. Macros keep R0 or MY orientation, with their left-edge M4 pins facing a channel shared by a

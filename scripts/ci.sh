@@ -104,8 +104,10 @@ signoff_early_eco() {
 
 # THE FROZEN LEVEL'S LAYOUT
 # The derivatives take their pins from the released layout, so the frozen level is built to its DEF.
+# Its pins come from the pin table, whose check must fail on pins moved from it.
 frozen_layout() {
-  make build/epdcch/final.def
+  make build/epdcch/final.def &&
+    make check-floorplan-frozen-bad
 }
 
 # THE COMPACT DERIVATIVE THROUGH THE CLOCK TREE
