@@ -285,7 +285,7 @@ and hold.
      - low
      - 64 chains hold 25,600 flops against 19,633, about 5,900 of headroom; a change that adds more is out. The
        speed grade adds no register: it is built from the frozen RTL.
-     - the own scan-chain check at ``epdcch_fast`` (64 chains of 246 to 310 flops)
+     - the own scan-chain check at ``epdcch_fast`` (64 chains of 246 to 312 flops)
    * - F4
      - A moved register changes the state encoding, which a register-matching equivalence check cannot prove, and
        the bench lets 1 of 30 and 3 of 20 mutants survive.

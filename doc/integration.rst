@@ -140,27 +140,28 @@ starts with an ideal edge at the port, as the timing views do.
      - ECO, behind BUFx2
      - ECO, from the pin
    * - SS
-     - 282.9 ps
-     - 249.5 ps
-     - 284.4 ps
-     - 250.9 ps
+     - 288.5 ps
+     - 253.2 ps
+     - 289.9 ps
+     - 254.5 ps
    * - TT
-     - 210.4 ps
-     - 188.4 ps
-     - 211.4 ps
-     - 189.4 ps
+     - 214.6 ps
+     - 191.4 ps
+     - 215.6 ps
+     - 192.4 ps
    * - FF
-     - 169.4 ps
-     - 154.3 ps
-     - 170.2 ps
-     - 155.0 ps
+     - 173.0 ps
+     - 157.1 ps
+     - 173.7 ps
+     - 157.8 ps
 
 The difference between the two columns of a level is the driver's own stage, which the SoC's last clock buffer
 replaces. So the SoC balances the other trees to its own delay up to the ``clk`` pin plus the figure from the pin.
 With the timing views loaded, the clock-tree arcs of ``clk`` give the earliest and latest arrival at the block's
 registers for the slew that the SoC delivers. The ECO level's timing table (``build/epdcch_eco/after/timing.txt``,
-column ``clk_ps``) reads 283.1, 210.1 and 169.0 ps behind BUFx2 on the router's extraction. ``ring_clk`` arrives
-at 197.5, 149.5 and 121.9 ps behind BUFx2 in the frozen level and within 1 ps of that in the ECO level.
+column ``clk_ps``) reads 289.2, 214.7 and 172.8 ps behind BUFx2 on the router's extraction. ``ring_clk`` arrives
+at 152.1, 110.3 and 87.1 ps behind BUFx2 in the frozen level and within 1 ps of that in the ECO level. The figures
+are those of release 1.3's layouts (run r13).
 
 Ports and budgets
 -----------------
@@ -212,12 +213,12 @@ south from y = 2.15 um to within 2.2 um of the north edge, with ``VSS`` from x =
 x = 6.56 um. The SoC feeds the block over these straps from its own grid, and must reach every one of them.
 
 The static IR-drop requirement is 2.5% per rail for the whole hierarchy, from the SoC's supply to the block's
-cells. The block measured 1.37% (9.6 mV at 0.7 V) at both levels in run r8, fed at its M9 pins (run record "Run r8:
-whole sign-off of both levels", and "Kit-update ECO"). That leaves 1.13% per rail (about 7.9 mV) to the SoC's grid
+cells. The block measured 1.35% (9.5 mV at 0.7 V) on ``VSS`` and 1.29% (9.0 mV) on ``VDD`` at both levels in run
+r13, fed at its M9 pins (record "Run r13: release 1.3"). That leaves 1.15% per rail (about 8.0 mV) to the SoC's grid
 up to the block's pins.
 
 The SRAMs' views carry no power, so sign-off counts 1.2 mW for each 256x64 memory and 0.7 mW for each other memory.
-The block's power (89.6 mW at the frozen level and 89.8 mW at the ECO level in r8) and its drop are estimates until
+The block's power (88.7 mW at the frozen level and 88.9 mW at the ECO level in r13) and its drop are estimates until
 the SRAMs have real figures.
 
 What integration keeps
@@ -269,43 +270,43 @@ corners (``epdcch_compact_SS_update.lib`` and so on). Its shift constraints are 
      - 20 (``VDD``, from x = 6.56 um) and 21 (``VSS``, from x = 3.36 um) at 10.8 um, y = 2.15 um to within
        2.15 um of the north edge
    * - ``clk`` insertion behind BUFx2, SS / TT / FF
-     - 282.9 / 210.4 / 169.4 ps (frozen)
-     - 274.3 / 205.1 / 166.3 ps at the updated corners
+     - 288.5 / 214.6 / 173.0 ps (frozen)
+     - 285.0 / 215.7 / 176.3 ps at the updated corners
    * - ``clk`` insertion from the pin, SS / TT / FF
-     - 249.5 / 188.4 / 154.3 ps (frozen)
-     - 240.9 / 183.3 / 151.2 ps
+     - 253.2 / 191.4 / 157.1 ps (frozen)
+     - 250.1 / 192.7 / 160.5 ps
    * - ``ring_clk`` insertion behind BUFx2, SS / TT / FF
-     - 197.5 / 149.5 / 121.9 ps (frozen)
-     - 172.6 / 126.0 / 99.7 ps
+     - 152.1 / 110.3 / 87.1 ps (frozen)
+     - 152.4 / 111.1 / 87.5 ps
 
 The insertion figures are the ``views:`` lines of ``make views-level LEVEL=epdcch_compact``, taken as for the
-released levels (section Clocks and resets). The SoC therefore balances its trees about 9 ps earlier at SS for the
-compact block than for the released one.
+released levels (section Clocks and resets), on release 1.3's layouts. The SoC therefore balances its trees about
+3 ps earlier at SS for the compact block than for the released one.
 
 The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch and the
 M6 straps (0.288 um) on 5.4 um, and sets the M5 straps (0.12 um) 4.32 um apart instead of 5.4 um, since the same
-current flows in 18% less area. Sign-off's ``ir`` check, fed at the block's M9 pins, measured in the release run
-r11 (record "Run r11: release 1.1"), as in run d2 before it:
+current flows in 18% less area. Sign-off's ``ir`` check, fed at the block's M9 pins, measured in run r13 (record
+"Run r13: release 1.3"):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Static drop, worst cell
-     - Released levels (r11, frozen level, the same layout as r8 to r10)
-     - ``epdcch_compact`` (r11)
+     - Released levels (r13, frozen level)
+     - ``epdcch_compact`` (r13)
    * - ``VDD``
      - 1.29% (9.0 mV)
      - 0.80% (5.6 mV)
    * - ``VSS``
-     - 1.37% (9.6 mV)
-     - 1.26% (8.8 mV)
+     - 1.35% (9.5 mV)
+     - 1.29% (9.0 mV)
    * - Left to the SoC of 2.5% (17.5 mV) per rail
-     - 1.13% (7.9 mV) on ``VSS``, the worse rail
-     - 1.24% (8.7 mV) on ``VSS``, 1.70% (11.9 mV) on ``VDD``
+     - 1.15% (8.0 mV) on ``VSS``, the worse rail
+     - 1.21% (8.5 mV) on ``VSS``, 1.70% (11.9 mV) on ``VDD``
 
 The compact block therefore leaves the SoC's grid up to its pins slightly more of the hierarchy's 2.5% than the
-released block does, although it draws the same power (89.7 mW, estimate) in 18% less area. The drop, like the
+released block does, although it draws about the same power (89.0 mW against 88.7 mW, estimates) in 18% less area. The drop, like the
 power, is an estimate while the SRAMs have no power views.
 
 1 GHz speed grade
@@ -339,21 +340,21 @@ neighbours' registers keep their share, and each port path inside the block has 
      - 248.4 x 193.32 um
      - the same, to the database unit
    * - ``clk`` insertion behind BUFx2, SS / TT / FF
-     - 282.9 / 210.4 / 169.4 ps (frozen)
-     - 283.0 / 211.8 / 171.7 ps at the updated corners
+     - 288.5 / 214.6 / 173.0 ps (frozen)
+     - 269.7 / 204.2 / 167.3 ps at the updated corners
    * - ``clk`` insertion from the pin, SS / TT / FF
-     - 249.5 / 188.4 / 154.3 ps (frozen)
-     - 248.5 / 189.2 / 156.1 ps
+     - 253.2 / 191.4 / 157.1 ps (frozen)
+     - 236.1 / 182.2 / 152.1 ps
    * - ``ring_clk`` insertion behind BUFx2, SS / TT / FF
-     - 197.5 / 149.5 / 121.9 ps (frozen)
-     - 157.5 / 114.8 / 90.9 ps
+     - 152.1 / 110.3 / 87.1 ps (frozen)
+     - 183.1 / 133.3 / 105.8 ps
    * - M5 and M6 supply straps
      - 0.12 um and 0.288 um on 5.4 um
      - 0.12 um and 0.288 um on 4.32 um
 
-The insertion figures are the ``views:`` lines of ``make views-level LEVEL=epdcch_fast`` on the layout of run f1d,
-the one signed off in r12, taken as for the released levels (section Clocks and resets). The SoC balances its
-``clk`` tree to the speed grade within 2 ps of the released block.
+The insertion figures are the ``views:`` lines of ``make views-level LEVEL=epdcch_fast`` on release 1.3's layout,
+taken as for the released levels (section Clocks and resets). The SoC balances its ``clk`` tree about 19 ps earlier
+at SS for the speed grade than for the released block.
 
 The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1.6 um) on a 10.8 um pitch, so the
 ``VDD`` and ``VSS`` pins on M9 are the released ones, and sets the M5 straps (0.12 um) and the M6 straps (0.288 um)
@@ -361,27 +362,27 @@ The grid keeps the released mesh of M7 straps (0.288 um) and M8 and M9 straps (1
 straps that cross them. At 1 GHz the block draws about 11% more current, and the SoC grid's own drop up to the
 block's pins grows with it, from the 1.13% that release 1.0 left it to about 1.26% (design review row F1), so the
 block's drop is held at 1.24% per rail. Sign-off's ``ir`` check, fed at the block's M9 pins with the macros' power
-taken 10/9 as large as at 900 MHz, measured in the release run r12 (record "Run r12: release 1.2"):
+taken 10/9 as large as at 900 MHz, measured in run r13 (record "Run r13: release 1.3"):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Static drop, worst point
-     - Released levels (r12, frozen level)
-     - ``epdcch_fast`` (r12)
+     - Released levels (r13, frozen level)
+     - ``epdcch_fast`` (r13)
    * - ``VDD``
      - 1.29% (9.0 mV)
-     - 0.82% (5.8 mV), at a record memory
+     - 0.87% (6.1 mV), at a record memory's clock buffer
    * - ``VSS``
-     - 1.37% (9.6 mV)
+     - 1.35% (9.5 mV)
      - 0.82% (5.7 mV), at a record memory
    * - Left to the SoC of 2.5% (17.5 mV) per rail
-     - 1.13% (7.9 mV) on ``VSS``, the worse rail
-     - 1.68% (11.8 mV) on either rail
+     - 1.15% (8.0 mV) on ``VSS``, the worse rail
+     - 1.63% (11.4 mV) on ``VDD``, the worse rail
 
-The speed grade therefore leaves the SoC's grid 1.68% per rail, more than the 1.26% that its own drop to the block
-reaches at 1 GHz by the estimate of design review row F1, and more than the 1.13% that release 1.0 left it. The drop,
+The speed grade therefore leaves the SoC's grid 1.63% per rail, more than the 1.26% that its own drop to the block
+reaches at 1 GHz by the estimate of design review row F1, and more than the 1.15% that the released block leaves it. The drop,
 like the power, is an estimate while the SRAMs have no power views.
 
 Bring-up

@@ -325,29 +325,29 @@ estimates, and almost all of the excess of 27,700 cells lies in the precoder, th
 Placed cells
 ~~~~~~~~~~~~
 
-The routed layout of the frozen level holds 103,367 placed cells, 32% more than the 78,049 standard cells of
-synthesis (run r13, DEF ``e8017c61``). This is the count that the VT share check takes, every standard cell of the
+The routed layout of the frozen level holds 103,297 placed cells, 32% more than the 78,049 standard cells of
+synthesis (run r13, DEF ``0bd8ce01``). This is the count that the VT share check takes, every standard cell of the
 routed DEF without taps and fillers. ``make cell-account`` puts every component of the DEF into exactly one kind by
 its name and master, and stops on a component that fits no kind. Areas are LEF outlines, so the SRAMs count
 12,026.1 um2 here against the 11,738.5 um2 of their timing views.
 
 .. include:: cell_account.inc
 
-The growth of 25,318 cells is the 26,484 cells that the flow added less the 1,166 synthesis cells that it took out.
+The growth of 25,248 cells is the 26,431 cells that the flow added less the 1,183 synthesis cells that it took out.
 
-* Hold buffers make 18,970 of the added cells. The stage logs give 8,701 at the clock tree stage, 7,483 after
-  global routing and 2,786 in the hold stage at FF. 13,139 of them lead only to scan inputs, because a scan chain
+* Hold buffers make 18,842 of the added cells. The stage logs give 9,306 at the clock tree stage, 6,704 after
+  global routing and 2,832 in the hold stage at FF. 12,504 of them lead only to scan inputs, because a scan chain
   joins neighbouring flops from QN to SI with almost no delay between them.
-* Repair adds 3,375 buffers for slew, load and setup, most of them in timing-driven global placement, and rebuilds
-  cones of logic into 473 new gates at detail placement. It resizes 7,663 synthesis cells and takes out 1,102
+* Repair adds 3,320 buffers for slew, load and setup, most of them in timing-driven global placement, and rebuilds
+  cones of logic into 675 new gates at detail placement. It resizes 8,250 synthesis cells and takes out 1,119
   buffers, inverters and gates.
-* Every switching port has a buffer of its own (1,410). The scan stitch adds the ``scan_en`` tree (1,170 buffers)
-  and 180 buffers and gates at the scan ports, and takes out the 64 tie cells that held the scan outputs low.
-* The clock tree has 879 buffers. It adds no clock gates, and the 194 clock gates in the layout are those of
+* Every switching port has a buffer of its own (1,412). The scan stitch adds the ``scan_en`` tree (1,170 buffers)
+  and 181 buffers and gates at the scan ports, and takes out the 64 tie cells that held the scan outputs low.
+* The clock tree has 804 buffers. It adds no clock gates, and the 194 clock gates in the layout are those of
   synthesis.
 * Repair splits off 27 tie cells from ties that drove too many pins.
 
-The DEF holds 19,266 delay cells (HB1xp67 to HB4xp67): 18,969 of the hold buffers and 297 buffers of other kinds
+The DEF holds 19,175 delay cells (HB1xp67 to HB4xp67): 18,840 of the hold buffers and 335 buffers of other kinds
 that repair put in or sized as delay cells, which keep the kind of their name.
 
 Floorplan
@@ -499,8 +499,9 @@ Scan chains and hold
 The chains are stitched by location after global placement, as in the release, and again once the clock tree is
 built (``flow/scan_restitch.tcl``). Each domain's flops are then walked leaf by leaf, the leaves in a serpentine over
 10.8 um stripes and each leaf's flops by nearest neighbour, and the walk is cut into the chains at their stitched
-lengths (246 to 310 flops). A link between two leaves of the tree pays the skew and the 5% derate below their
-common point in hold. Before the new stitch 11,445 of the 19,569 links joined two leaves, and after it 743 do. The
+lengths (246 to 312 flops). A link between two leaves of the tree pays the skew and the 5% derate below their
+common point in hold. In release 1.3's layout, 10,976 of the 19,675 links joined two leaves before the new stitch,
+and 698 do after it. The
 equivalence check takes the netlist after this stitch.
 
 Hold is repaired to the 8 ps uncertainty alone at the clock tree and global route, whose wires are estimates, and to
@@ -551,7 +552,8 @@ the mapper, 7 in the allocator and 5 in the hash; no port, macro input or clock-
 plan's means, synthesis at the 1 GHz clock with high effort was enough: the precoder's worst slack on the clock tree
 rose from +21.5 to +66.1 ps, and no endpoint failed at the clock tree, at global route or at the end. SLVT cells on
 the critical cones, macro moves and RTL changes were not needed and not taken, so the level is the frozen RTL and no
-register moved. The routed layout signed off in release run r12 (``runs/``).
+register moved. Release 1.3's layout of the mended RTL met 1 GHz with +41.1 ps at ``SS_update`` in run r13
+(``runs/``).
 
 Power grid
 ~~~~~~~~~~
@@ -561,8 +563,8 @@ share that release 1.0 left it (design review row F1). Sign-off's drop peaks at 
 M5 straps from the M6 straps that cross it. The project's estimate of five grids (run f1) halves the drop at the
 SRAMs with M6 straps 4.32 um apart, and lowers it among the cells with M5 straps 4.32 um apart, so both stand on
 4.32 um (0.12 um M5 and 0.288 um M6 straps, as before). The M7 to M9 mesh and the M9 supply pins stay as released.
-Sign-off's ``ir`` check of release run r12 measured 0.82% on each rail (5.76 mV on ``VDD``, 5.72 mV on ``VSS``, at a
-record memory), against 1.29% and 1.37% for release 1.0's layout; the integration notes give what it leaves the SoC
+Sign-off's ``ir`` check of run r13 measured 0.87% on ``VDD`` (6.11 mV) and 0.82% on ``VSS`` (5.72 mV), at a record
+memory, against 1.29% and 1.35% for the frozen level's layout; the integration notes give what it leaves the SoC
 (section 1 GHz speed grade).
 
 Scan chains and hold
@@ -571,7 +573,7 @@ Scan chains and hold
 As in the compact derivative: the chains are stitched again by clock-tree leaf after the tree, hold is repaired to
 the 8 ps uncertainty on the estimated wires and to 3 ps beyond it on extracted wires, the SRAM inputs keep 20 ps
 more, and ``shift`` takes no hold check on the scan flops' D pins between the clocks. The 64 chains hold 246 to
-310 flops.
+312 flops.
 
 Cells by kind
 ~~~~~~~~~~~~~

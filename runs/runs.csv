@@ -25,3 +25,7 @@ f1a,2026-12-24,909d489 (epdcch_fast; synthesis at 1 GHz default effort; released
 f1c,2026-12-24,909d489 (epdcch_fast; synthesis at 1 GHz high effort; M5 and M6 straps 4.32 um),flow final timing,+50.5,0,+6.4,0,0 (router markers),n/a,78596,placed +95.3 clock tree +35.0 global route +46.7 ps; precoder +66.1 ps on the clock tree against +21.5 with release 1.0's netlist (f1-speed-grade.rst)
 f1d,2026-12-24,70a3332 (epdcch_fast; pins written to the database unit),flow final timing,+30.1,0,+4.1,0,0 (router markers),13446.9 (cell area),78576,DEF 4bc1d5a8; 0 failing endpoints; 3737 hold buffers (SI 462 D 1276 SRAM 1556 logic 434 several 9); 89038 placed cells; frozen check PASS (f1-speed-grade.rst)
 r12,2026-12-24,e76f82c,whole sign-off of the four levels (release 1.2),+30.5 (epdcch_fast SS_update at 1 GHz),0,+4.1 (epdcch_fast FF_update),0,0 (DRC pass),13446.9 (epdcch_fast cell area),78576 (epdcch_fast),SIGNOFF PASS epdcch (29) epdcch_eco (30) epdcch_compact (30) with record unchanged and epdcch_fast (29; record written) with lock and frozen; every own check at all four; DEFs ce8e441f 69938e2d 4bc1d5a8; epdcch_fast IR 0.82%/0.82%; 99.4 mW; clock tree 320.1/55.7 ps SS_update; SLVT 0.8%; two lanes; 5 h 43 min (r12-release-1.2.rst)
+r13a,2026-12-25,b175c12 (epdcch; mended RTL; released outline and pins),whole sign-off in the working build,+59.6,0,+11.2,0,0 (DRC pass),14359.5,78049,SIGNOFF PASS epdcch (28 passed; record written); every own check PASS; DEF 0bd8ce01; 103297 placed cells; 18842 hold buffers; IR VDD 1.29% VSS 1.35%; 88.7 mW; mapping 6048/6192/6370 (r13-release-1.3.rst)
+r13b,2026-12-25,b175c12 (epdcch_eco on the r13a database),ECO + whole sign-off in the working build,+55.8,0,+11.3,0,0 (DRC pass),14359.5,78049,SIGNOFF PASS epdcch_eco (29 passed incl. frozen; record written); ECO changed nothing (DEF 0bd8ce01); 0 banned instances; every own check PASS (r13-release-1.3.rst)
+r13c,2026-12-25,b175c12 (epdcch_compact; release 1.1's outline),whole sign-off in the working build,+83.2,0,+8.7,0,0 (DRC pass),13433.1,78049,SIGNOFF PASS epdcch_compact (29 passed; record written); every own check PASS; DEF d5dbc24e; 88134 placed cells; 3703 hold buffers; IR VDD 0.80% VSS 1.29%; 89.0 mW (r13-release-1.3.rst)
+r13d,2026-12-25,b175c12 (epdcch_fast at 1 GHz; released outline and pins),whole sign-off in the working build,+41.1,0,+5.1,0,0 (DRC pass),13446.7,78372,SIGNOFF PASS epdcch_fast (29 passed incl. frozen; record written); every own check PASS; DEF 34e588e4; 88889 placed cells; 3593 hold buffers; IR VDD 0.87% VSS 0.82%; 98.4 mW; scan_en tree kept whole (r13-release-1.3.rst)
