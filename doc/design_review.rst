@@ -300,5 +300,6 @@ and hold.
      - low
      - CI synthesizes the speed grade and runs sign-off's early check on its first database whose scan flops the
        shift constraints name (the scan swap), beside the compact level's flow, then places it for the floorplan
-       check and its bad case. CI aims at 20 minutes alone and stays under 30.
-     - CI timed alone on a clean clone with an empty ``HOME`` (README, section Continuous integration)
+       check and its bad case. CI aims at 20 minutes alone and stays under 30: alone on a clean clone of ba9afcc it
+       took 787 s.
+     - CI timed alone on a clean clone with an empty ``HOME`` (README, section Closed and open)

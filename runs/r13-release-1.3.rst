@@ -13,6 +13,7 @@ What ran
 * In the working build of commit b175c12 on 2026-12-25 (ba9afcc changes only the floorplan check and CI): the layout
   of each level (``make gds``, ``make eco``, ``make timing``), then ``make signoff-run LEVEL=... SIGNOFF_FLAGS=--record``
   of each level, two at a time, the frozen and ECO levels first, and the project's own checks of each level.
+* ``.ci/run`` alone on a clean clone of ba9afcc with an empty ``HOME``: 11 steps passed, none failed, 787 s.
 * Not run: ``make signoff`` from a clean checkout, which takes the four levels end to end in about six hours.
   The figures are those of the working build's runs named above, whose inputs are the committed files.
 
@@ -215,3 +216,130 @@ count set in a copy of the RTL:
 
 Before the mend the localized workload took 6,113 cycles at two slots, and the load with both set types 10,714 at
 start symbol 1 and 10,716 at start symbol 0. The walk's 66 to 72 cycles a pair now pace the mapping.
+
+Worst paths
+-----------
+
+Sign-off's reports of r13 (``timing/func/CORNER/setup.rpt`` and ``hold.rpt`` under each level's output folder),
+tabled by ``scripts/path_table.py``. The speed grade's worst setup path is the ``gnt_ready`` input into the allocator's
+outstanding count, then the precoder's scaling as in run f1.
+
+Speed grade, setup at SS_update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Units
+     - Slack (ps)
+   * - ``gnt_ready``
+     - ``u_alloc.outstanding[0]$_DFF_P_``
+     - port to u_alloc
+     - 41.1
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[19]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[28]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 47.0
+   * - ``u_precoder.u_lane0.u_sums.g_group[3].group_q[51]$_DFF_P_``
+     - ``u_precoder.u_lane0.u_data.g_group[3].group_q[61]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 49.1
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[19]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[29]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 49.5
+   * - ``u_precoder.u_lane0.u_sums.g_group[7].group_q[20]$_DFF_P_``
+     - ``u_precoder.u_lane0.u_data.g_group[7].group_q[27]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 52.4
+
+Speed grade, hold at FF_update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Units
+     - Slack (ps)
+   * - ``u_precoder.u_lane0.u_sums.g_group[0].group_q[1]$_DFF_P_``
+     - ``u_precoder.u_output.u_skid.g_group[0].group_q[37]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 5.1
+   * - ``u_precoder.u_output.u_skid.g_group[9].group_q[32]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[1].group_q[38]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 8.5
+   * - ``u_precoder.u_output.u_skid.g_group[11].group_q[2]$_DFF_P_``
+     - ``u_precoder.u_output.u_head.g_group[10].group_q[15]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 8.9
+   * - ``u_precoder.u_output.u_head.g_group[3].group_q[10]$_DFF_P_``
+     - ``u_precoder.u_output.u_skid.g_group[3].group_q[41]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 9.0
+   * - ``u_precoder.u_slots.g_slot[0].u_slot.g_group[6].group_q[12]$_DFF_P_``
+     - ``u_precoder.u_stage_weights.g_group[6].group_q[15]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 9.1
+
+Frozen level, setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Units
+     - Slack (ps)
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[37]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[45]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 59.6
+   * - ``u_precoder.u_lane1.u_sums.g_group[1].group_q[2]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[1].group_q[13]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 59.6
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[37]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[39]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 59.9
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[37]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[37]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 60.0
+   * - ``u_precoder.u_lane1.u_sums.g_group[2].group_q[37]$_DFF_P_``
+     - ``u_precoder.u_lane1.u_data.g_group[2].group_q[32]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 60.2
+
+Frozen level, hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Units
+     - Slack (ps)
+   * - ``u_precoder.u_output.u_head.g_group[3].group_q[11]$_DFF_P_``
+     - ``u_precoder.u_output.u_head.g_group[3].group_q[3]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 11.2
+   * - ``u_precoder.u_output.u_head.g_group[10].group_q[48]$_DFF_P_``
+     - ``u_precoder.u_output.u_head.g_group[10].group_q[54]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 11.3
+   * - ``u_precoder.u_output.u_skid.g_group[3].group_q[3]$_DFF_P_``
+     - ``u_precoder.u_output.u_skid.g_group[3].group_q[11]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 11.3
+   * - ``u_precoder.u_output.u_skid.g_group[6].group_q[37]$_DFF_P_``
+     - ``u_precoder.u_output.u_skid.g_group[6].group_q[35]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 11.4
+   * - ``u_precoder.u_output.u_head.g_group[7].group_q[48]$_DFF_P_``
+     - ``u_precoder.u_output.u_head.g_group[7].group_q[63]$_DFF_P_``
+     - u_precoder to u_precoder
+     - 11.5
