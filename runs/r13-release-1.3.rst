@@ -14,6 +14,10 @@ What ran
   of each level (``make gds``, ``make eco``, ``make timing``), then ``make signoff-run LEVEL=... SIGNOFF_FLAGS=--record``
   of each level, two at a time, the frozen and ECO levels first, and the project's own checks of each level.
 * ``.ci/run`` alone on a clean clone of ba9afcc with an empty ``HOME``: 11 steps passed, none failed, 787 s.
+* ``make check-bad`` in the working build after the sign-offs: every own check failed on its bad input as it must,
+  the new ``check-floorplan-frozen-bad`` among them, and ``make eco-banned-case`` on the new frozen database
+  replaced 11 banned instances (0 left), with the ECO netlist proven equal to the frozen one and the proof failing
+  on a changed netlist.
 * Not run: ``make signoff`` from a clean checkout, which takes the four levels end to end in about six hours.
   The figures are those of the working build's runs named above, whose inputs are the committed files.
 
