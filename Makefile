@@ -135,6 +135,13 @@ unit-sizes: $(BUILD)/synth.v
 	done
 	python3 scripts/unit_sizes.py $(BUILD) $(UNIT_BUILD) $(DESIGN_JSON)
 
+# MAPPING PROBE
+# The throughput run's load by CRS ports (codes 0 to 2) at 2 and 8 beam slots, in copies of the RTL and
+# bench under build/mapping_probe; 24 seeds draw the cell IDs. Record "Run t1: mapping time by CRS ports".
+.PHONY: mapping-probe
+mapping-probe:
+	SEEDS="$$(seq -s ' ' 1 24)" bash scripts/mapping_probe.sh build/mapping_probe 2 8
+
 # LAYOUT STAGES
 # Each stage reads the previous stage's database; its stamp covers that database's content.
 # The speed grade takes the released outline and pins, the compact level the released pin order, and
