@@ -7,12 +7,12 @@
 # OUT_DIR/slotsN, and in that copy only:
 #   - the top's default NUM_BEAM_SLOTS is set to N;
 #   - the throughput run reads +crs=CODE and sets crs_ports of all four carriers to it, for both of its
-#     subframes (start symbol 1, then start symbol 0);
+#     subframes (start symbol 1, then start symbol 0), and prints the REs accepted in each subframe;
 #   - the design description's bench runs are replaced by '+test=throughput +crs=CODE' for codes 0, 1
 #     and 2, with each seed of SEEDS (default 1 to 4; the seed draws the carriers' cell IDs).
 # The sign-off command then runs the bench group only (no sign-off) in that copy, and the figures are
 # gathered into OUT_DIR/mapping_probe.txt: one line a run with slots, CRS code, seed, the cycles at start
-# symbol 1 and at start symbol 0. The throughput run's limit of 7,000 cycles applies to start symbol 1
+# symbol 1 and at start symbol 0, and the REs accepted at start symbol 1 and at start symbol 0. The throughput run's limit of 7,000 cycles applies to start symbol 1
 # only, as in the committed bench. The committed files are not changed.
 #
 # A run that fails or prints no figure makes the script fail.
@@ -28,7 +28,7 @@ head=$(git -C "$root" rev-parse --short HEAD)
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 table=$out/mapping_probe.txt
-echo "# mapping probe on $head, seeds $SEEDS: slots crs_code seed cycles_start_symbol_1 cycles_start_symbol_0" > "$table"
+echo "# mapping probe on $head, seeds $SEEDS: slots crs_code seed cycles_start_symbol_1 cycles_start_symbol_0 res_start_symbol_1 res_start_symbol_0" > "$table"
 
 for slots in "${slots_list[@]}"; do
     copy=$out/slots$slots
@@ -42,6 +42,15 @@ for slots in "${slots_list[@]}"; do
     # the CRS code from the plusarg, set where the throughput run builds its configuration
     sed -i '/task automatic test_throughput/,/endtask/s/^      cfg\[c\]\.base_prb = bases\[c\];/&\n      void'"'"'($value$plusargs("crs=%d", cfg[c].crs_ports));/' "$copy/tb/epdcch_tb.sv"
     test "$(grep -c 'plusargs("crs=%d"' "$copy/tb/epdcch_tb.sv")" = 1
+
+    # the REs accepted in each of the throughput run's subframes
+    sed -i 's/^endmodule/  function automatic int probe_res(int t);\n    sub_rec rec;\n    rec = log_of(t);\n    return rec == null ? -1 : rec.got;\n  endfunction\n\n&/' "$copy/tb/epd_tb_core.sv"
+    sed -i '/task automatic test_throughput/,/endtask/{
+s/^    \$display("FIGURE map_cycles_mixed %0d", cycles);/&\n    $display("PROBE res %0d", u_core.probe_res(t));/
+s/^    \$display("note: from start symbol 0 the same load.*$/&\n    $display("PROBE res %0d", u_core.probe_res(t_zero));/
+}' "$copy/tb/epdcch_tb.sv"
+    test "$(grep -c 'PROBE res' "$copy/tb/epdcch_tb.sv")" = 2
+    test "$(grep -c 'function automatic int probe_res' "$copy/tb/epd_tb_core.sv")" = 1
 
     python3 - "$copy/design.json" <<'EOF'
 import json, os, sys
@@ -61,11 +70,12 @@ EOF
             fi
             one=$(sed -n 's/^.*FIGURE map_cycles_mixed \([0-9]*\).*$/\1/p' "$log" | head -n 1)
             zero=$(sed -n 's/^.*from start symbol 0 the same load mapped in \([0-9]*\) cycles.*$/\1/p' "$log" | head -n 1)
-            if [ -z "$one" ] || [ -z "$zero" ]; then
+            res=$(sed -n 's/^.*PROBE res \([0-9-]*\).*$/\1/p' "$log" | tr '\n' ' ')
+            if [ -z "$one" ] || [ -z "$zero" ] || [ "$(echo $res | wc -w)" != 2 ]; then
                 echo "mapping_probe: no figure in $log" >&2
                 exit 1
             fi
-            echo "$slots $code $seed $one $zero" >> "$table"
+            echo "$slots $code $seed $one $zero" $res >> "$table"
         done
     done
 done
