@@ -46,7 +46,8 @@ Targets
    * - Grant latency
      - at most 10 cycles from request to grant without contention
    * - Mapping time
-     - the four carriers' full EPDCCH regions (13,824 REs) in about 7,000 cycles (limit 7,000 in the sign-off goals)
+     - the four carriers' full EPDCCH regions (13,824 REs) in about 7,000 cycles (limit 7,000 in the sign-off goals,
+       at start symbol 1)
 
 Units
 -----
@@ -585,13 +586,21 @@ The speed grade's components by kind, as for the frozen level in section Size:
 Throughput
 ----------
 
-The walk takes 72 cycles for the 144 positions of a PRB pair, or 66 from start symbol 1. The four carriers' full
-regions are 96 PRB pairs, so 6,336 to 6,912 cycles. Record reads, beam loads and coded-bit fetches must hide behind
-the walk to stay within 7,000 cycles. The workload run of the testbench measures this figure from the close to the
-last RE accepted, on all 24 PRB pairs of every carrier at start symbol 1, with localized grants of distinct beams,
-up to four per PRB pair within the 32-grant cap. The throughput run measures it with two distributed sets and a
-localized grant in every pair, five or six beams a pair, at start symbol 1 (6,370 cycles) and at start symbol 0
-(6,741 cycles).
+The walk takes two REs a cycle, so a full PRB pair takes half its REs in cycles: 56 to 63 from start symbol 1 and 60
+to 68 from start symbol 0, by CRS ports (112 to 136 REs). The four carriers' full regions are 96 PRB pairs, so 5,376
+to 6,528 cycles of walk. Record reads, beam loads and coded-bit fetches are made to hide behind the walk; the
+throughput run's load maps 596 to 693 cycles above the walk's figure at each CRS setting (run t1). The mapping time
+is counted from the close to the last RE accepted. The workload run of the testbench measures it on all 24 PRB pairs
+of every carrier at start symbol 1, with localized grants of distinct beams, up to four per PRB pair within the
+32-grant cap; the sign-off goal holds that figure to 7,000 cycles. The throughput run measures it with two
+distributed sets and a localized grant in every pair, five or six beams a pair and two CRS ports, at start symbol 1
+(6,370 cycles, held to 7,000) and at start symbol 0 (6,741 cycles).
+
+With one CRS port and no CSI-RS at start symbol 0 (136 REs a pair, 13,056 in all, the most that the regions can
+carry), the same load takes up to 7,133 cycles (7.9 us at 900 MHz): above the 7,000 cycles that the sign-off goal
+holds at start symbol 1, and within the 10 us between the scheduler's last DCI and the first EPDCCH symbol. With
+two or four CRS ports at either start symbol, and with one at start symbol 1, the load maps within 7,000 cycles; the
+figures by CRS ports and beam slots are in the run record "Run t1: mapping time by CRS ports".
 
 RTL freeze
 ----------

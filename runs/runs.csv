@@ -29,3 +29,4 @@ r13a,2026-12-25,b175c12 (epdcch; mended RTL; released outline and pins),whole si
 r13b,2026-12-25,b175c12 (epdcch_eco on the r13a database),ECO + whole sign-off in the working build,+55.8,0,+11.3,0,0 (DRC pass),14359.5,78049,SIGNOFF PASS epdcch_eco (29 passed incl. frozen; record written); ECO changed nothing (DEF 0bd8ce01); 0 banned instances; every own check PASS (r13-release-1.3.rst)
 r13c,2026-12-25,b175c12 (epdcch_compact; release 1.1's outline),whole sign-off in the working build,+83.2,0,+8.7,0,0 (DRC pass),13433.1,78049,SIGNOFF PASS epdcch_compact (29 passed; record written); every own check PASS; DEF d5dbc24e; 88134 placed cells; 3703 hold buffers; IR VDD 0.80% VSS 1.29%; 89.0 mW (r13-release-1.3.rst)
 r13d,2026-12-25,b175c12 (epdcch_fast at 1 GHz; released outline and pins),whole sign-off in the working build,+41.1,0,+5.1,0,0 (DRC pass),13446.7,78372,SIGNOFF PASS epdcch_fast (29 passed incl. frozen; record written); every own check PASS; DEF 34e588e4; 88889 placed cells; 3593 hold buffers; IR VDD 0.87% VSS 0.82%; 98.4 mW; scan_en tree kept whole (r13-release-1.3.rst)
+t1,2026-12-25,e35a5d7 (copies of RTL and bench by make mapping-probe),bench (throughput run only),n/a,n/a,n/a,n/a,n/a,n/a,n/a,mapping time of the throughput load by CRS ports at 2 and 8 beam slots and 24 seeds: one port from start symbol 0 (13056 REs) 7124 to 7133 cycles at 2 slots and 7122 to 7131 at 8; every other case within 7000 (t1-mapping-crs-ports.rst)
